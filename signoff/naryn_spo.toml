@@ -1,0 +1,35 @@
+include = "signoff/naryn_spo.limits.toml"
+design = "design.json"
+patience = 4
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/naryn_spo/synth.v"
+odb = "build/naryn_spo/final.odb"
+gds = "build/naryn_spo/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/naryn_spo_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/naryn_spo_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis; the RTL ties scan_out low"
