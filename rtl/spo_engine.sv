@@ -199,9 +199,10 @@ module spo_engine #(
     logic [35:0] run_start_terms;
     logic [39:0] run_term_differences;
 
-    // The running copy is taken as position 0 enters the loop, because the
-    // previous group still uses its own set until four cycles after the next
-    // start. Each term difference is start minus continue, 10 bits signed.
+    // Load the running copy as position 0 enters the minimum stage. The
+    // previous group still reads its own copy until then, for its last branch
+    // metrics and decision pair. Each term difference is start minus
+    // continue, 10 bits signed.
     always_ff @(posedge loop_clk) begin
         if (run_load) begin
             run_group_beats <= group_beats;
@@ -236,7 +237,7 @@ module spo_engine #(
     assign slot_last = slot_active && {1'b0, loop_position[7:3]} == slot_beats - 6'd1 && loop_position[2:0] == 3'd7;
     assign group_last = slot_active && slot_odd && frame_last;
 
-    // Start the next group in the cycle after the last frame, or later
+    // Step slot and position
     always_ff @(posedge loop_clk) begin
         if (!rst_n) begin
             loop_active <= 1'b0;
@@ -372,8 +373,8 @@ module spo_engine #(
     // The error of a position is common to both branches of a vector state,
     // so the continue decision compares M + start term with the previous
     // path metric + continue term, and the continue branch is carried as the
-    // previous path metric less the term difference. The select stage then
-    // adds err + start term to whichever branch wins.
+    // previous path metric less the term difference. The select stage adds
+    // err + start term to both branches.
     for (genvar k = 0; k < 4; k++) begin : g_vector
         assign term_differences[k] = {{6{run_term_differences[10*k + 9]}}, run_term_differences[10*k +: 10]};
         assign start_margins[k] = min_metric - min_paths[k] + term_differences[k];
@@ -403,14 +404,22 @@ module spo_engine #(
     end
 
     // Select stage
-    logic [3:0] continue_taken;
+    logic [3:0]       continue_taken;
+    logic [3:0][15:0] continue_sums;
+    logic [3:0][15:0] start_sums;
 
     assign continue_taken = add_continue & match_flags;
+
+    // Add both branches ahead of the select
+    for (genvar k = 0; k < 4; k++) begin : g_branch
+        assign continue_sums[k] = add_paths[k] + {6'd0, start_metrics[10*k +: 10]};
+        assign start_sums[k] = add_metric + {6'd0, start_metrics[10*k +: 10]};
+    end
 
     always_ff @(posedge loop_clk) begin
         path_metric[0] <= add_metric + {6'd0, unmatched_metric};
         for (int k = 0; k < 4; k++)
-            path_metric[k + 1] <= (add_continue[k] ? add_paths[k] : add_metric) + {6'd0, start_metrics[10*k +: 10]};
+            path_metric[k + 1] <= add_continue[k] ? continue_sums[k] : start_sums[k];
         path_valid <= match_flags;
     end
 
@@ -448,8 +457,13 @@ module spo_engine #(
     logic [19:0] final_cost;
     logic [2:0]  final_state;
     logic [3:0]  final_wraps;
+    logic [3:0]  wraps_held;
+    logic [3:0]  wraps_stepped;
 
-    assign final_wraps = wrap_count[path_odd] + {3'd0, metric_high[path_odd] && !best_metric[15]};
+    // Form both wrap counts ahead so that the final minimum only selects one
+    assign wraps_held = wrap_count[path_odd];
+    assign wraps_stepped = wrap_count[path_odd] + {3'd0, metric_high[path_odd]};
+    assign final_wraps = best_metric[15] ? wraps_held : wraps_stepped;
 
     // Even and odd finals never fall in one cycle, so they share one register.
     always_ff @(posedge loop_clk) begin
