@@ -43,7 +43,7 @@ module spo_output_packer #(
     localparam int BANKS   = 3;
     localparam int CREDITS = 4;
 
-    // Header banks
+    // Write the header banks
     logic [15:0]  bank_group   [BANKS];
     logic [4:0]   bank_count   [BANKS];
     logic [143:0] bank_lengths [BANKS];
@@ -73,7 +73,7 @@ module spo_output_packer #(
         end
     end
 
-    // Traceback view
+    // Show a bank to the traceback
     logic [1:0] view_index;
 
     assign view_index = (view_bank < 2'(BANKS)) ? view_bank : 2'd0;
@@ -86,7 +86,7 @@ module spo_output_packer #(
         end
     end
 
-    // Beat pipeline state
+    // Track beats in flight
     logic       p1_valid;
     logic       p2_valid;
     logic       taken;
@@ -94,7 +94,7 @@ module spo_output_packer #(
     logic [2:0] credits;
     logic       issue;
 
-    // Send sequencer
+    // Sequence the send
     logic       sending;
     logic       sending_next;
     logic [1:0] header_bank;
@@ -155,10 +155,9 @@ module spo_output_packer #(
 
     assign send_busy = sending;
 
-    // Credits
-    // A credit comes back one cycle after its beat leaves, so that dec_ready
-    // stays out of the issue logic. Four credits cover that loop at one beat
-    // a cycle.
+    // Count credits
+    // A credit returns one cycle after its beat leaves, to keep dec_ready out
+    // of the issue logic. Four credits cover that loop at one beat a cycle.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             credits    <= 3'(CREDITS);
@@ -169,7 +168,7 @@ module spo_output_packer #(
         end
     end
 
-    // Read path clock gate
+    // Gate the read path
     logic read_gate_enable;
     logic read_clk;
 
@@ -184,7 +183,9 @@ module spo_output_packer #(
         .gated_clk   (read_clk)
     );
 
-    // Decision macros
+    // Drive the decision macros
+    // Writes are registered here as well, so the last decision write of a
+    // group reaches its macro in the cycle of the traceback's done pulse.
     logic        d0_write;
     logic        d1_write;
     logic        d0_read;
@@ -244,9 +245,9 @@ module spo_output_packer #(
         .read_data  (d1_data)
     );
 
-    // Beat pipeline
-    // A beat is {group last, CU last, data}. Stage 1 forms a header beat
-    // while the macro reads, and stage 2 meets the macro output.
+    // Form the beats
+    // A beat is {group last, CU last, data}. Stage 1 forms a header while the
+    // macro reads, and stage 2 meets the macro output.
     logic       p1_header;
     logic       p1_last;
     logic       p1_group_last;
@@ -309,7 +310,7 @@ module spo_output_packer #(
         end
     end
 
-    // Prefetch queue
+    // Queue early beats
     logic [65:0] queue [2];
     logic [1:0]  queue_count;
     logic        queue_write;
@@ -347,7 +348,7 @@ module spo_output_packer #(
         end
     end
 
-    // Output skid buffer
+    // Drive the output skid buffer
     // dec_ready reaches only the output register's load enable and the two
     // valid flags.
     logic        out_valid;
@@ -387,8 +388,8 @@ module spo_output_packer #(
     assign dec_data = out_beat[63:0];
     assign dec_last = out_beat[64];
 
-    // Transfer pulses
-    // These leave one cycle after the transfer to keep dec_ready off the
+    // Pulse after each transfer
+    // The pulses come one cycle after the transfer to keep dec_ready off the
     // counters.
     always_ff @(posedge clk) begin
         if (!rst_n) begin

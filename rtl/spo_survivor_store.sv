@@ -20,9 +20,9 @@ module spo_survivor_store #(
 
     logic [127:0] aligned;
 
-    // De-skew chains
-    // Stage k of engine e shifts on the strobe of engine e+k, so each chain
-    // moves exactly with the engines and holds through idle gaps.
+    // Align the engine pairs
+    // Stage k of engine e loads on the strobe of engine e+k. The chains then
+    // follow the engines' own schedule and hold through idle gaps.
     for (genvar e = 0; e < ENGINES; e++) begin : g_engine
         localparam int DEPTH = LAST - e;
 
@@ -50,7 +50,7 @@ module spo_survivor_store #(
         assign aligned[127:16*ENGINES] = '0;
     end
 
-    // Word register beside the macros
+    // Register the word beside the macros
     logic         write_pending;
     logic         write_bank;
     logic [7:0]   write_address;
@@ -72,9 +72,9 @@ module spo_survivor_store #(
         end
     end
 
-    // Macro ports
-    // The read address comes straight from the traceback's flops so that the
-    // data can be registered here and still arrive two cycles after the
+    // Drive the macro ports
+    // The read address is taken straight from the traceback's flops, because
+    // the data must be registered here and still arrive two cycles after the
     // request. A write wins if both ever meet in one macro.
     logic         s0_write;
     logic         s1_write;
@@ -106,7 +106,7 @@ module spo_survivor_store #(
         .read_data  (s1_data)
     );
 
-    // Read data register
+    // Capture the read data
     logic read_pending;
     logic read_pending_bank;
 

@@ -25,9 +25,9 @@ module spo_traceback #(
 
     localparam int CUS         = 2 * ENGINES;
     localparam int PERIOD      = 16 + CUS;
-    localparam int PHASE_WIDTH = $clog2(PERIOD);
+    localparam int PHASE_WIDTH = 5;
 
-    // Group latch
+    // Latch the group
     logic [CUS-1:0][8:0] length;
     logic                group_bank;
     logic [3:0]          top_block;
@@ -46,10 +46,10 @@ module spo_traceback #(
     assign read_bank      = group_bank;
     assign dec_write_bank = group_bank;
 
-    // Read sequencer
-    // Sixteen reads are followed by a pause while the finished block is
-    // written out, and the next block's reads resume two cycles before the
-    // pause ends to cover the store's read latency.
+    // Sequence the reads
+    // Each block of sixteen reads is followed by a pause for the block's
+    // write-out. The next reads resume two cycles before the pause ends,
+    // which hides the store's read latency.
     logic                   reading;
     logic [PHASE_WIDTH-1:0] phase;
     logic [PHASE_WIDTH-1:0] phase_next;
@@ -81,7 +81,7 @@ module spo_traceback #(
         end
     end
 
-    // Step pipeline
+    // Carry the position to the step
     logic       fetch_valid;
     logic       step_valid;
     logic [7:0] fetch_position;
@@ -102,7 +102,7 @@ module spo_traceback #(
         step_position  <= fetch_position;
     end
 
-    // Block write-out
+    // Write out each block
     logic       draining;
     logic       draining_next;
     logic       block_end;
@@ -155,22 +155,21 @@ module spo_traceback #(
     assign dec_write         = draining;
     assign dec_write_address = {drain_cu, drain_block};
 
-    // Shift register clock gates
-    // The enable is registered and held open during reset, as for every
-    // gate in the core.
+    // Gate the shift registers
     logic shift_enable;
 
     always_ff @(posedge clk) begin
         shift_enable <= ~rst_n | fetch_valid | draining_next;
     end
 
-    // Walkers
+    // Step the walkers
     logic [63:0] beat_out [CUS];
 
     for (genvar c = 0; c < CUS; c++) begin : g_walker
         logic [7:0]  decision;
         logic [2:0]  state;
         logic        active;
+        logic [3:0]  flags;
         logic        continued;
         logic [3:0]  nibble;
         logic        shift_clk;
@@ -179,15 +178,8 @@ module spo_traceback #(
         assign decision = read_data[8*c +: 8];
         assign active   = {1'b0, step_position} < length[c];
 
-        always_comb begin
-            case (state)
-                3'd1:    continued = decision[3];
-                3'd2:    continued = decision[4];
-                3'd3:    continued = decision[5];
-                3'd4:    continued = decision[6];
-                default: continued = 1'b0;
-            endcase
-        end
+        assign flags     = decision[6:3];
+        assign continued = state != 3'd0 && state <= 3'd4 && flags[2'(state - 3'd1)];
 
         assign nibble = active ? {state != 3'd0 && !continued, state} : 4'd0;
 
@@ -207,7 +199,7 @@ module spo_traceback #(
             .gated_clk   (shift_clk)
         );
 
-        // Shift in a step, or pass the beat down during write-out
+        // Shift in or pass down
         always_ff @(posedge shift_clk) begin
             if (step_valid) begin
                 beat <= {beat[59:0], nibble};
