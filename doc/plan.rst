@@ -401,8 +401,10 @@ edge. Scan flops on ASAP7 have no asynchronous reset.
 
 ``cand_ready``, ``dec_valid`` and every AXI ready and valid are ANDed with
 their domain's reset at the port, so no transfer completes in a cycle in
-which that reset is asserted. The resets therefore have input budgets of
-their own. Inside the block each reset is registered once before it fans
+which that reset is asserted. The reset then passes straight to an output,
+so the resets have tighter input budgets than the data ports: the SoC must
+drive ``rst_n`` within 200 ps of the ``clk`` edge and ``aresetn`` within
+500 ps of the ``aclk`` edge. Inside the block each reset is registered once before it fans
 out, and a clock gate opens in the cycle after that, so the gated flops are
 cleared from the third cycle of the reset. Eight cycles of ``rst_n`` leave
 five cycles of margin, and the same length also covers the output skid
@@ -443,11 +445,13 @@ Timing budgets
      - 1,100 ps
      - 908 ps of 2,008 ps
    * - ``rst_n``
-     - 400 ps
-     - 604 ps to the reset register and the port gates
+     - 200 ps
+     - 804 ps to the reset register, or with ``dec_*`` 274 ps through the
+       port gates
    * - ``aresetn``
-     - 1,100 ps
-     - 908 ps to the reset register and the port gates
+     - 500 ps
+     - 1,508 ps to the reset register, or with ``s_axi_*`` 378 ps through
+       the port gates
    * - engine loop stage
      - 
      - one 16-bit add or compare and a select, about half a cycle at SS
