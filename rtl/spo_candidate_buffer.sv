@@ -198,17 +198,28 @@ module spo_candidate_buffer #(
     end
 
     // Record CU lengths, count and Lmax per bank
+    // Every index below is a constant, because a part-select with two
+    // variable indices into the packed bank array was read differently by
+    // the synthesis front end and the simulator.
     always_ff @(posedge clk) begin
-        if (pop && cu_end) begin
-            if (fill_cu == 4'd0) begin
-                bank_beats[fill_bank] <= '0;
-                bank_lmax_beats[fill_bank] <= {1'b0, fill_beat} + 6'd1;
-            end else if ({1'b0, fill_beat} >= bank_lmax_beats[fill_bank]) begin
-                bank_lmax_beats[fill_bank] <= {1'b0, fill_beat} + 6'd1;
-            end
+        for (int b = 0; b < 2; b++) begin
+            if (pop && cu_end && (fill_bank == b[0])) begin
+                if (fill_cu == 4'd0) begin
+                    bank_lmax_beats[b] <= {1'b0, fill_beat} + 6'd1;
+                end else if ({1'b0, fill_beat} >= bank_lmax_beats[b]) begin
+                    bank_lmax_beats[b] <= {1'b0, fill_beat} + 6'd1;
+                end
 
-            bank_beats[fill_bank][6*fill_cu +: 6] <= {1'b0, fill_beat} + 6'd1;
-            bank_count[fill_bank] <= {1'b0, fill_cu} + 5'd1;
+                bank_count[b] <= {1'b0, fill_cu} + 5'd1;
+
+                for (int c = 0; c < CUS; c++) begin
+                    if (fill_cu == 4'(c)) begin
+                        bank_beats[b][6*c +: 6] <= {1'b0, fill_beat} + 6'd1;
+                    end else if (fill_cu == 4'd0) begin
+                        bank_beats[b][6*c +: 6] <= '0;
+                    end
+                end
+            end
         end
     end
 

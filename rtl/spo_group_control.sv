@@ -308,23 +308,32 @@ module spo_group_control #(
 
         if (load_active && !load_step[3]) begin
             operand_index <= load_step[2:0];
-            if (load_step[2]) begin
-                rate_operand <= committed_rate_cont[8*load_step[1:0] +: 8];
-            end else begin
-                rate_operand <= committed_rate_start[8*load_step[1:0] +: 8];
+        end
+
+        for (int k = 0; k < 4; k++) begin
+            if (load_active && !load_step[3] && (load_step[1:0] == 2'(k))) begin
+                if (load_step[2]) begin
+                    rate_operand <= committed_rate_cont[8*k +: 8];
+                end else begin
+                    rate_operand <= committed_rate_start[8*k +: 8];
+                end
             end
         end
     end
 
     // Form rate_term(r) = (lambda * r) >> 7
+    // The terms are selected by constant indices, because the synthesis
+    // front end read a variable part-select scaled by a bit-select wrongly.
     assign rate_product = load_lambda * rate_operand;
 
     always_ff @(posedge clk) begin
-        if (operand_valid) begin
-            if (operand_index[2]) begin
-                active_cont_terms[9*operand_index[1:0] +: 9] <= rate_product[15:7];
-            end else begin
-                active_start_terms[9*operand_index[1:0] +: 9] <= rate_product[15:7];
+        for (int k = 0; k < 4; k++) begin
+            if (operand_valid && (operand_index[1:0] == 2'(k))) begin
+                if (operand_index[2]) begin
+                    active_cont_terms[9*k +: 9] <= rate_product[15:7];
+                end else begin
+                    active_start_terms[9*k +: 9] <= rate_product[15:7];
+                end
             end
         end
 
