@@ -26,7 +26,7 @@ INPUTS_pdn = $(BUILD)/scan.odb flow/pdn.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_place = $(BUILD)/pdn.odb flow/place.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_check = $(BUILD)/place.odb scripts/check_floorplan.tcl $(COMMON) $(FUNC_SDC)
 
-.PHONY: all $(STAGES) check early clean FORCE
+.PHONY: all $(STAGES) check early ci signoff-early-checks clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -80,6 +80,13 @@ $(BUILD)/check.ok: $(BUILD)/check.md5
 # Constraint and tap checks of the sign-off tool on the placed block
 early: $(BUILD)/place.odb
 	$(SIGNOFF) run signoff/naryn_spo.toml --early $(BUILD)/place.odb
+
+# Continuous integration: the sign-off tool on the sources, the flow through
+# placement with its own checks, and the sign-off tool's early checks
+ci:
+	$(SIGNOFF) run signoff/naryn_spo.toml --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) check
+	$(MAKE) early
 
 clean:
 	rm -rf $(BUILD)
