@@ -138,7 +138,7 @@ Flow runs are recorded under ``runs/``.
        their edges can differ by 15 ps at the ports, which the block's own
        run cannot see. Direct paths between the clocks could then fail hold.
      - serious
-     - The specification limits the clock port skew to 15 ps, and the
-       constraints add it to the setup and hold uncertainty of every path
-       between the clocks, in both directions.
+     - The specification and the integration notes limit the clock port
+       skew to 15 ps, and the constraints add it to the setup and hold
+       uncertainty of every path between the clocks, in both directions.
      - constraints; timing of the sign-off run
