@@ -487,6 +487,18 @@ registers at the channel mouths, the engines in two rows of four, the
 survivor store and traceback below S0|S1, the output packer at the east edge
 and the register block at the south edge beside the AXI4-Lite pins.
 
+Sizes
+~~~~~
+
+A group of sixteen 256-position CUs takes 3 x 256 = 768 cycles in the
+engines, which is the throughput target, so ``ENGINES`` is 8. Traceback
+needs about 530 cycles and the output 272 beats a group, so neither limits
+the rate. The synthesis of run trial-3 gave 9,653 um2 of cells with 16,509 flops.
+With 0.073 um2 a flop for the scan swap (1,205 um2), 184 um2 of taps and
+15,385 um2 of macros, the core is (9,653 + 1,205 + 184 + 15,385) / 0.54 =
+48,940 um2, which at 1.6 to 1 gives a core of about 280 x 175 um. The
+macro row is 84 um tall, which leaves a logic band of about 90 um below it.
+
 Pins: ``cand_*`` on the west edge, ``dec_*`` on the east edge, and
 ``s_axi_*``, the clocks, the resets and the scan ports on the south edge.
 
