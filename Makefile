@@ -17,13 +17,16 @@ FUNC_SDC = constraints/naryn_spo_func.sdc
 SHIFT_SDC = constraints/naryn_spo_shift.sdc
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
-STAGES = synth floorplan scan pdn place
+STAGES = synth floorplan scan pdn place stitch cts groute
 
 INPUTS_synth = $(RTL) flow/synth.tcl $(SETTINGS)
 INPUTS_floorplan = $(BUILD)/synth.v flow/floorplan.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_scan = $(BUILD)/floorplan.odb flow/scan.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_pdn = $(BUILD)/scan.odb flow/pdn.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_place = $(BUILD)/pdn.odb flow/place.tcl $(COMMON) $(FUNC_SDC)
+INPUTS_stitch = $(BUILD)/place.odb flow/stitch.tcl $(COMMON) $(FUNC_SDC)
+INPUTS_cts = $(BUILD)/stitch.odb flow/cts.tcl $(COMMON) $(FUNC_SDC)
+INPUTS_groute = $(BUILD)/cts.odb flow/groute.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_check = $(BUILD)/place.odb scripts/check_floorplan.tcl $(COMMON) $(FUNC_SDC)
 
 .PHONY: all $(STAGES) check early ci signoff-early-checks clean FORCE
@@ -37,6 +40,9 @@ floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
+stitch: $(BUILD)/stitch.odb
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
 check: $(BUILD)/check.ok
 
 # Stage stamps
@@ -56,6 +62,9 @@ $(BUILD)/floorplan.md5: | $(BUILD)/synth.v
 $(BUILD)/scan.md5: | $(BUILD)/floorplan.odb
 $(BUILD)/pdn.md5: | $(BUILD)/scan.odb
 $(BUILD)/place.md5: | $(BUILD)/pdn.odb
+$(BUILD)/stitch.md5: | $(BUILD)/place.odb
+$(BUILD)/cts.md5: | $(BUILD)/stitch.odb
+$(BUILD)/groute.md5: | $(BUILD)/cts.odb
 $(BUILD)/check.md5: | $(BUILD)/place.odb
 
 $(BUILD)/synth.v: $(BUILD)/synth.md5
@@ -72,6 +81,15 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.md5
 
 $(BUILD)/place.odb: $(BUILD)/place.md5
 	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/place.log flow/place.tcl,place)
+
+$(BUILD)/stitch.odb: $(BUILD)/stitch.md5
+	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/stitch.log flow/stitch.tcl,stitch)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.md5
+	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl,cts)
+
+$(BUILD)/groute.odb: $(BUILD)/groute.md5
+	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/groute.log flow/groute.tcl,groute)
 
 $(BUILD)/check.ok: $(BUILD)/check.md5
 	$(RUN_OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl

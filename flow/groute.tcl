@@ -1,0 +1,108 @@
+# Global routing
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+# Read the kit at the slow and fast corners
+# The SRAMs have a typical view only, so it stands in at both corners.
+source $platform/liberty_suppressions.tcl
+define_corners ss ff
+read_lef $tech_lef
+foreach vt {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+foreach vt {R L SL} {
+    foreach lib [slow_libs $vt] {
+        read_liberty -corner ss $lib
+        read_liberty -corner ff [string map {_SS_ _FF_} $lib]
+    }
+}
+foreach lib $macro_libs {
+    read_liberty -corner ss $lib
+    read_liberty -corner ff $lib
+}
+
+# Open the clock trees
+read_db $build/cts.odb
+source [file join [file dirname [info script]] common.tcl]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set block [ord::get_db_block]
+
+# Route globally
+# Congestion is allowed here so that the overflow gets reported and
+# pictured; the stage fails on it at the end.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+tee -variable messages [list global_route -verbose -allow_congestion -congestion_report_file $build/groute_congestion.rpt]
+
+# Return setup and hold WNS and TNS of one corner in ps
+proc corner_slacks {corner} {
+    set figures {}
+    foreach side {max min} {
+        lappend figures [sta::time_sta_ui [sta::worst_slack_scene $corner $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner $side]]
+    }
+    return $figures
+}
+
+# Time with the routed estimates
+estimate_parasitics -global_routing
+check_constrained
+foreach corner {ss ff} {
+    report_checks -path_delay max -scenes $corner -group_path_count 20 -format end -digits 1 > $build/groute_${corner}_setup_ends.rpt
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/groute_${corner}_setup.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 > $build/groute_${corner}_hold.rpt
+}
+report_clock_skew -setup -digits 1 > $build/groute_skew.rpt
+
+# Summarize overflow and timing
+set report [open $build/groute.rpt w]
+set table 0
+set lines 0
+set overflow ""
+foreach line [split $messages \n] {
+    if {[regexp {^Layer\s+Resource} $line]} {
+        set table 1
+    }
+    if {$table} {
+        puts $report $line
+        incr lines
+        if {[regexp {^Total} $line]} {
+            set overflow [lindex $line end]
+            set table 0
+        }
+    }
+}
+if {!$lines} {
+    puts $report [join [lsearch -all -inline -regexp [split $messages \n] {(?i)overflow}] \n]
+}
+puts $report "                   setup WNS   setup TNS    hold WNS    hold TNS (ps)"
+foreach corner {ss ff} {
+    puts $report [format "%-18s %9.1f %11.1f %11.1f %11.1f" $corner {*}[corner_slacks $corner]]
+}
+close $report
+puts [exec cat $build/groute.rpt]
+
+write_db $build/groute.odb
+
+# Take a picture of the routing congestion
+# The picture is no check, so a failure to draw it is reported and passed.
+if {[catch {save_image -width 1400 -display_option {Layers/* false} -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} -display_option {{Heat Maps/Routing Congestion} true} \
+        $build/groute_congestion.png} problem]} {
+    puts "no congestion picture: $problem"
+}
+
+# Stop on overflow
+if {![string is integer -strict $overflow]} {
+    error "no overflow total in the global route report"
+}
+if {$overflow > 0} {
+    error "global route leaves $overflow overflow"
+}
