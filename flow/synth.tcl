@@ -18,6 +18,14 @@ foreach lib [concat $macro_libs $comb_libs $flop_lib] {
 read_slang --threads $threads --top $design --keep-hierarchy {*}$rtl_files
 hierarchy -check -top $design
 
+# Keep the core reset copies apart
+# The top registers the core reset once for each unit. The copies are equal,
+# and without the keep attribute on their flops they would merge into one.
+yosys proc
+set reset_copies {w:g_unit_reset*rst_q %ci1 c:* %i}
+select -assert-min 2 {*}$reset_copies
+setattr -set keep 1 {*}$reset_copies
+
 # Map to generic gates
 # The kit's adder map gives ripple-carry chains of FAx1, so arithmetic is left
 # to the generic Brent-Kung mapping and restructured by ABC.

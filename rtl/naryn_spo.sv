@@ -48,7 +48,15 @@ module naryn_spo #(
     output logic [15:0]  scan_out
 );
 
-    logic                    core_rst_n;
+    // Core reset copies, one for each unit
+    localparam int RESET_CANDIDATE = 0;
+    localparam int RESET_ENGINE    = 1;
+    localparam int RESET_SURVIVOR  = RESET_ENGINE + ENGINES;
+    localparam int RESET_TRACEBACK = RESET_SURVIVOR + 1;
+    localparam int RESET_PACKER    = RESET_TRACEBACK + 1;
+    localparam int RESET_REGISTERS = RESET_PACKER + 1;
+    localparam int RESET_COPIES    = RESET_REGISTERS + 1;
+    logic [RESET_COPIES-1:0] unit_rst_n;
 
     // Group starts
     logic [ENGINES-1:0]      engine_start;
@@ -122,9 +130,16 @@ module naryn_spo #(
     logic                    loaded_toggle;
     logic [15:0]             first_group;
 
-    // Register the core reset
-    always_ff @(posedge clk) begin
-        core_rst_n <= rst_n;
+    // Register the core reset once for each unit
+    // Each unit takes its own copy, which the placer puts beside the unit's
+    // flops, so that no single flop drives every core flop across the die.
+    // The copies are equal, and the synthesis script keeps them apart.
+    for (genvar u = 0; u < RESET_COPIES; u++) begin : g_unit_reset
+        logic rst_q;
+        always_ff @(posedge clk) begin
+            rst_q <= rst_n;
+        end
+        assign unit_rst_n[u] = rst_q;
     end
 
     // Tie off the scan outputs
@@ -134,7 +149,7 @@ module naryn_spo #(
         .ENGINES (ENGINES)
     ) u_candidate_buffer (
         .clk                  (clk),
-        .rst_n                (core_rst_n),
+        .rst_n                (unit_rst_n[RESET_CANDIDATE]),
         .rst_n_port           (rst_n),
         .aresetn_port         (aresetn),
         .cand_valid           (cand_valid),
@@ -184,7 +199,7 @@ module naryn_spo #(
             .INDEX (e)
         ) u_engine (
             .clk               (clk),
-            .rst_n             (core_rst_n),
+            .rst_n             (unit_rst_n[RESET_ENGINE + e]),
             .scan_en           (scan_en),
             .start             (engine_start[e]),
             .group_length      (group_length),
@@ -220,7 +235,7 @@ module naryn_spo #(
         .ENGINES (ENGINES)
     ) u_survivor_store (
         .clk                (clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (unit_rst_n[RESET_SURVIVOR]),
         .scan_en            (scan_en),
         .pair_strobe        (pair_strobe),
         .pair_decisions     (pair_decisions),
@@ -236,7 +251,7 @@ module naryn_spo #(
         .ENGINES (ENGINES)
     ) u_traceback (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (unit_rst_n[RESET_TRACEBACK]),
         .scan_en           (scan_en),
         .start             (traceback_start),
         .group_length      (traceback_length),
@@ -259,7 +274,7 @@ module naryn_spo #(
         .ENGINES (ENGINES)
     ) u_output_packer (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (unit_rst_n[RESET_PACKER]),
         .rst_n_port        (rst_n),
         .scan_en           (scan_en),
         .header_write      (header_write),
@@ -319,7 +334,7 @@ module naryn_spo #(
         .s_axi_rvalid         (s_axi_rvalid),
         .s_axi_rready         (s_axi_rready),
         .clk                  (clk),
-        .rst_n                (core_rst_n),
+        .rst_n                (unit_rst_n[RESET_REGISTERS]),
         .cu_sent              (cu_sent),
         .group_sent           (group_sent),
         .in_stall             (in_stall),
