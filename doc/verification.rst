@@ -46,44 +46,114 @@ Bench runs
    * - ``long_short``
      - a long group followed by short groups (R16)
 
-All eleven pass in the sign-off command's bench check (commit ``a1e6bcb``).
+All eleven pass in the sign-off command's bench check (commit ``0e0d3e1``).
+
+Coverage
+--------
+
+The sign-off command's coverage check merges line and branch coverage over
+the eleven runs. Its bar is 90% of the RTL's lines and 90% of its branches.
+The figures below are from commit ``0e0d3e1``, with the exclusions of the
+next section in the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - with exclusions
+     - without exclusions
+   * - lines
+     - 753 of 753, 100%
+     - 755 of 755, 100%
+   * - branches
+     - 320 of 320, 100%
+     - 322 of 324, 99.4%
+
+No test was added for coverage, because the two branch arms left uncovered
+cannot be reached from any input.
+
+Exclusions
+~~~~~~~~~~
+
+The output packer clamps a header bank index of 3 to bank 0, once for the
+bank that the traceback reads (``view_index``) and once for the bank that
+the send starts from (``start_index``). The two pointers behind them, the
+trace header and the send header of the group control, are cleared by
+``rst_n`` and step 0, 1, 2, 0, so the clamp's else arm is never taken.
+Each line has a ``[[coverage.exclude]]`` entry with this reason in the
+sign-off configuration. The two entries take both lines and all four arms of
+their conditional operators out of the count.
 
 Mutants
 -------
 
-The sign-off command's mutant check passed at commit ``a1e6bcb``. Five
-mutants survived. Each was considered from its line in the mutant report
-and the RTL around it, without tracing the design in full, and for none was
-an input found that changes an output. No test was added yet, and each
-stays listed here as a possible weakness of the bench until a test or a
-proof settles it.
+The sign-off command's mutant check passes at commit ``0e0d3e1``. The runs
+catch 26 of the 30 mutants drawn over all modules (the bar is 26) and 19 of
+the 20 drawn in control logic (the bar is 14). One more mutant, ``s0_read``
+stuck at 1 in the survivor store, adds only reads that no output uses. The
+tool set it aside under its rule for RAM pins and drew another in its place.
+
+Five mutants survive, the same five as at commit ``a1e6bcb``. For each, the
+table below follows the changed signal through the RTL to the point where it
+stops mattering, and no output changes, so no test was added. The sign-off
+tool did not finish a proof for any of them, and no other formal tool was
+run. Note that the draw over all modules has no margin left, so one more
+survivor there fails the check.
+
+To show that the runs do reach each survivor, a monitor was bound to the
+unchanged RTL in a separate build, and the eleven runs were repeated with it.
+The counts in the table are totals over the eleven runs.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
+     - reached in the runs
      - why no output changes
    * - clock of candidate SRAM C0 inverted
-     - In a simulation without delays the macro then writes and reads half a
-       cycle early from inputs that are already stable, and the read
-       register samples the same data. Only timing analysis sees it.
-   * - ``loop_active`` stuck at 1 in an engine's ``slot_active``
-     - The engine then computes in idle cycles, but its strobes, requests
-       and finals follow the group schedule, so nothing leaves it.
-   * - ``fill_cu == 0`` stuck at 1 in one CU entry of the bank records
-     - A CU entry is cleared at later CU ends only if the mutated copy
-       belongs to a CU that no later CU follows in its group.
-       This reading depends on which unrolled copy was drawn, which the
-       report does not name.
-   * - ``fetch_beat[0]`` stuck at 0 in an engine's odd-beat load enable
-     - The engine then loads beats beyond the odd CU's length, whose
-       decisions are never traced.
+     - in every cycle
+     - The macro then samples the same flop outputs at the falling edge that
+       it would sample at the next rising edge, so every write and read takes
+       place in the same order, half a cycle early. ``rd_out`` changes only
+       on a read, and C0 sees at most one read in three cycles, so the read
+       register still captures the same word two edges after the request.
+       Only timing analysis sees this mutant.
+   * - ``loop_active`` stuck at 1 in ``slot_active`` of engine 2
+     - 417 idle cycles with the loop clock running, none of them in an odd
+       slot or at a last position
+     - While the loop is idle, ``loop_phase`` is 0 and ``loop_position`` is
+       0 or the group's length, a multiple of 8. The extra slot is therefore
+       even and never a CU's last position, so it makes no decision strobe,
+       no final and no group end. The first slot of the next group restarts
+       the minimum, the wrap count and the continue flags. The loop clock
+       gate stays open, which costs power only.
+   * - ``fill_cu == 0`` stuck at 1 for the CU 15 entry of bank 1 in the
+       candidate buffer's length records
+     - 817 extra clears, none of a non-zero entry
+     - The entry is then also cleared at the ends of CUs 1 to 14. The end of
+       CU 0 has already cleared it in every group, and the end of CU 15
+       writes it after all of them, so the register never takes a different
+       value.
+   * - ``fetch_beat[0]`` stuck at 0 in ``odd_load_next`` of engine 3
+     - 8 extra beat loads, in the ``random`` and ``ties`` runs
+     - When CU 7 has an odd beat count ``n`` and a shorter length than the
+       group's longest CU, engine 3 also loads beat ``n`` into its odd beat
+       buffer. Position ``L-1`` has left the buffer before that beat arrives,
+       as for every other beat, so the cost and the final state do not
+       change. Only positions at or beyond ``L`` see the extra beat, and the
+       traceback does not follow their decisions and sends 0 for them.
    * - ``group_end`` stuck at 1 in the traceback's ``busy``
-     - The group control also keeps its own traceback flag, which holds the
-       next start until ``done``.
+     - 24,997 busy cycles, none without ``traceback_active``
+     - ``busy`` is then high for one cycle only, after the start. The group
+       control's own ``traceback_active`` flag rises one cycle before
+       ``busy`` and falls one cycle after it, so it alone holds the next
+       traceback start.
+
+To repeat the run of a mutant, you run the ``.cmd`` file beside its log in
+the mutant report.
 
 Not run yet
 -----------
 
-Coverage, gate-level simulation, the four-state reset simulation and the
-scan shift simulation come with the first full pass.
+Gate-level simulation, the four-state reset simulation and the scan shift
+simulation come with the first full pass.

@@ -56,3 +56,14 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "spo_output_packer"
+text = ["assign view_index = (view_bank < 2'(BANKS))"]
+reason = "the traceback's header bank pointer counts 0, 1, 2 and back to 0 from rst_n, so bank 3 never reaches the fallback"
+
+[[coverage.exclude]]
+module = "spo_output_packer"
+text = ["assign start_index = (send_header_bank < 2'(BANKS))"]
+reason = "the sending header bank pointer counts 0, 1, 2 and back to 0 from rst_n, so bank 3 never reaches the fallback"
