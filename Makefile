@@ -17,7 +17,7 @@ FUNC_SDC = constraints/naryn_spo_func.sdc
 SHIFT_SDC = constraints/naryn_spo_shift.sdc
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
-STAGES = synth floorplan scan pdn place stitch cts groute
+STAGES = synth floorplan scan pdn place stitch cts groute droute final
 
 INPUTS_synth = $(RTL) flow/synth.tcl $(SETTINGS)
 INPUTS_floorplan = $(BUILD)/synth.v flow/floorplan.tcl $(COMMON) $(FUNC_SDC)
@@ -27,9 +27,11 @@ INPUTS_place = $(BUILD)/pdn.odb flow/place.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_stitch = $(BUILD)/place.odb flow/stitch.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_cts = $(BUILD)/stitch.odb flow/cts.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_groute = $(BUILD)/cts.odb flow/groute.tcl $(COMMON) $(FUNC_SDC)
+INPUTS_droute = $(BUILD)/groute.odb flow/droute.tcl $(COMMON) $(FUNC_SDC)
+INPUTS_final = $(BUILD)/droute.odb flow/final.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_check = $(BUILD)/place.odb scripts/check_floorplan.tcl $(COMMON) $(FUNC_SDC)
 
-.PHONY: all $(STAGES) check early ci signoff-early-checks clean FORCE
+.PHONY: all $(STAGES) check early signoff ci ci-sources clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -43,6 +45,8 @@ place: $(BUILD)/place.odb
 stitch: $(BUILD)/stitch.odb
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
+droute: $(BUILD)/droute.odb
+final: $(BUILD)/final.odb
 check: $(BUILD)/check.ok
 
 # Stage stamps
@@ -65,6 +69,8 @@ $(BUILD)/place.md5: | $(BUILD)/pdn.odb
 $(BUILD)/stitch.md5: | $(BUILD)/place.odb
 $(BUILD)/cts.md5: | $(BUILD)/stitch.odb
 $(BUILD)/groute.md5: | $(BUILD)/cts.odb
+$(BUILD)/droute.md5: | $(BUILD)/groute.odb
+$(BUILD)/final.md5: | $(BUILD)/droute.odb
 $(BUILD)/check.md5: | $(BUILD)/place.odb
 
 $(BUILD)/synth.v: $(BUILD)/synth.md5
@@ -91,22 +97,144 @@ $(BUILD)/cts.odb: $(BUILD)/cts.md5
 $(BUILD)/groute.odb: $(BUILD)/groute.md5
 	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/groute.log flow/groute.tcl,groute)
 
+$(BUILD)/droute.odb: $(BUILD)/droute.md5
+	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/droute.log flow/droute.tcl,droute)
+
+$(BUILD)/final.odb: $(BUILD)/final.md5
+	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/final.log flow/final.tcl,final)
+
 $(BUILD)/check.ok: $(BUILD)/check.md5
 	$(RUN_OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 	@touch $@
+
+# Hand-off
+INPUTS_gds = $(BUILD)/final.odb flow/gds.tcl flow/gds.py $(SETTINGS)
+INPUTS_views = $(BUILD)/final.odb flow/views.tcl $(COMMON) $(FUNC_SDC)
+
+.PHONY: gds views
+
+gds: $(BUILD)/final.gds
+views: $(BUILD)/views/naryn_spo.lef
+
+$(BUILD)/gds.md5: | $(BUILD)/final.odb
+$(BUILD)/views.md5: | $(BUILD)/final.odb
+
+$(BUILD)/final.gds: $(BUILD)/gds.md5
+	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/gds.log flow/gds.tcl,gds)
+
+# The timing models are written in sessions of their own, one a corner
+$(BUILD)/views/naryn_spo.lef: $(BUILD)/views.md5
+	$(call timed,OPENROAD=$(OPENROAD) $(RUN_OPENROAD) -log $(BUILD)/views.log flow/views.tcl,views)
 
 # Constraint and tap checks of the sign-off tool on the placed block
 early: $(BUILD)/place.odb
 	$(SIGNOFF) run signoff/naryn_spo.toml --early $(BUILD)/place.odb
 
+# Whole sign-off
+# The flow runs to GDS and the hand-off views, the IR feed points are written
+# from the final grid, and then the sign-off tool and the own scripts run.
+# Both count, and the own scripts run even when the tool fails.
+signoff: $(BUILD)/final.gds $(BUILD)/views/naryn_spo.lef
+	FEED_ODB=$(BUILD)/final.odb $(RUN_OPENROAD) -log $(BUILD)/feed_points.log scripts/feed_points.tcl
+	@status=0; \
+	$(SIGNOFF) run signoff/naryn_spo.toml || status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 # Continuous integration: the sign-off tool on the sources, the flow through
 # placement with its own checks, and the sign-off tool's early checks
 ci:
-	$(SIGNOFF) run signoff/naryn_spo.toml --only lock,design,bench,mutants --out build/signoff/ci
-	$(MAKE) check
+	$(MAKE) -j2 ci-sources check
 	$(MAKE) early
+
+# The source checks run beside the flow, which keeps eight threads busy
+ci-sources:
+	$(SIGNOFF) run signoff/naryn_spo.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Own sign-off scripts
+# They judge the targets that the sign-off tool leaves to the project. Set
+# OWN_ODB, OWN_SYNTH or OWN_SPEF to run them on other inputs.
+OWN_ODB ?= $(BUILD)/final.odb
+OWN_START_ODB ?= $(BUILD)/scan.odb
+OWN_SYNTH ?= $(BUILD)/synth.v
+OWN_SPEF ?= $(wildcard $(BUILD)/final.spef)
+OWN_THREADS ?= 4
+OWN_CHECKS = scan-flush reset-sim vt-mix utilization clock-report
+OWN_CASES = $(BUILD)/own/cases
+RUN_OWN = $(OPENROAD) -exit -no_init
+OWN_QUIET = '^\[INFO\|^OpenROAD \|^Features\|licensed\|STA-1111\|STA-1140'
+
+.PHONY: $(OWN_CHECKS) own-checks own-checks-bad
+
+scan-flush:
+	@mkdir -p $(BUILD)
+	ODB=$(OWN_ODB) scripts/scan_flush
+
+reset-sim:
+	@mkdir -p $(BUILD)
+	SYNTH=$(OWN_SYNTH) scripts/reset_sim
+
+# The OpenROAD scripts print their lines into the log, which is shown
+# without the kit's messages once the script ends.
+vt-mix:
+	@mkdir -p $(BUILD)
+	@ODB=$(OWN_ODB) THREADS=1 $(RUN_OWN) -threads 1 -log $(BUILD)/vt_mix.log scripts/vt_mix.tcl > /dev/null; \
+	status=$$?; grep -v $(OWN_QUIET) $(BUILD)/vt_mix.log; exit $$status
+
+utilization:
+	@mkdir -p $(BUILD)
+	@ODB=$(OWN_ODB) START_ODB=$(OWN_START_ODB) THREADS=1 $(RUN_OWN) -threads 1 -log $(BUILD)/utilization.log \
+		scripts/utilization.tcl > /dev/null; \
+	status=$$?; grep -v $(OWN_QUIET) $(BUILD)/utilization.log; exit $$status
+
+clock-report:
+	@mkdir -p $(BUILD)
+	@echo "clock report of $(OWN_ODB), about two minutes"
+	@ODB=$(OWN_ODB) SPEF=$(OWN_SPEF) THREADS=$(OWN_THREADS) $(RUN_OWN) -threads $(OWN_THREADS) \
+		-log $(BUILD)/clock_report.log scripts/clock_report.tcl > /dev/null; \
+	status=$$?; grep -v $(OWN_QUIET) $(BUILD)/clock_report.log; exit $$status
+
+# Run every own check, one after the other, and fail if any failed
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+		echo "$$check $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# Run one check on its bad input and pass only if it fails with the expected line
+define expect_miss
+	@echo "== $(1) on its bad input"
+	@if $(3) > $(OWN_CASES)/$(1).log 2>&1; then \
+		echo "$(1) passed its bad input"; exit 1; fi; \
+	grep -E '^FAIL|FAIL (scan flush|reset sim)' $(OWN_CASES)/$(1).log | sed 's/^/  /'; \
+	if ! grep -qE '$(2)' $(OWN_CASES)/$(1).log; then \
+		echo "$(1) failed, but without the expected line: $(2)"; exit 1; fi; \
+	echo "$(1) failed as expected"
+endef
+
+BAD_SCAN_FLUSH = BUILD=$(OWN_CASES) NETLIST=tests/cases/scan_broken.v scripts/scan_flush
+BAD_RESET_SIM = BUILD=$(OWN_CASES) SYNTH=tests/cases/reset_x.v scripts/reset_sim
+BAD_ODB = BUILD=$(OWN_CASES) ODB=$(OWN_CASES)/tiny.odb THREADS=1
+BAD_VT_MIX = $(BAD_ODB) $(RUN_OWN) -threads 1 scripts/vt_mix.tcl
+BAD_UTILIZATION = $(BAD_ODB) START_ODB=$(OWN_CASES)/tiny.odb $(RUN_OWN) -threads 1 scripts/utilization.tcl
+BAD_CLOCK_REPORT = $(BAD_ODB) SPEF= $(RUN_OWN) -threads 1 scripts/clock_report.tcl
+
+own-checks-bad:
+	@mkdir -p $(OWN_CASES)
+	ODB=$(OWN_CASES)/tiny.odb THREADS=1 $(RUN_OWN) -threads 1 tests/cases/tiny_odb.tcl > $(OWN_CASES)/tiny_odb.log
+	$(call expect_miss,scan-flush,chain +5 .*first miss,$(BAD_SCAN_FLUSH))
+	$(call expect_miss,reset-sim,dec_valid is x,$(BAD_RESET_SIM))
+	$(call expect_miss,vt-mix,FAIL vt_mix SLVT,$(BAD_VT_MIX))
+	$(call expect_miss,utilization,FAIL utilization core,$(BAD_UTILIZATION))
+	$(call expect_miss,clock-report,FAIL clock_report aclk reaches no register,$(BAD_CLOCK_REPORT))
+	@echo "every own check failed on its bad input"

@@ -42,6 +42,15 @@ proc open_stage {odb sdc} {
     source $platform/setRC.tcl
 }
 
+# Free the scan enable for repair
+# Each sign-off mode holds scan_en constant, so neither times it. The flow
+# leaves it free instead, so that repair buffers its net and fixes hold on
+# the shift paths, which the clock trees of functional mode also clock.
+proc free_scan_enable {} {
+    global scan_enable_port
+    unset_case_analysis [get_ports $scan_enable_port]
+}
+
 # Stop on endpoints without a constraint
 proc check_constrained {} {
     tee -variable messages {check_setup -verbose -unconstrained_endpoints -no_clock}

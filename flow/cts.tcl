@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-    -repair_clock_nets
+    -balance_levels -repair_clock_nets
 report_cts -out_file $build/cts_tree.rpt
 
 # Return the port a clock net comes from, or nothing behind a clock gate
@@ -205,12 +205,218 @@ proc report_insertion {file} {
     close $report
 }
 
+# Return the clock arrival of a pin in ps at one corner
+proc pin_arrival {pin clock corner} {
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+# Return the driver of a net, or nothing
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+
+# Return the mean clock arrival in ps at the registers of each side of the
+# paths from one clock to another, as launch mean and capture mean
+proc crossing_means {from to corner} {
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set latency {}
+    foreach clock [list $from $to] {
+        lassign [::clock_arrival::measure $clock] name pins means
+        dict for {pin corners} $pins {
+            dict set latency $clock [sta::get_full_name $pin] [dict get $corners $corner]
+        }
+    }
+    set launch {}
+    set capture {}
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+        -group_path_count 5000 -endpoint_path_count 1]
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            set name [sta::get_full_name $pin]
+            if {[dict exists $latency $from $name]} {
+                dict set launch $name [dict get $latency $from $name]
+            }
+        }
+        set target [sta::get_full_name [[$end target_clk_path] pin]]
+        if {[dict exists $latency $to $target]} {
+            dict set capture $target [dict get $latency $to $target]
+        }
+    }
+    if {![dict size $launch] || ![dict size $capture]} {
+        error "no registers found on paths from $from to $to"
+    }
+    set result {}
+    foreach side [list $launch $capture] {
+        set values [lmap value [dict values $side] {sta::time_sta_ui $value}]
+        lappend result [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $result
+}
+
+# Put a chain of buffers between the aclk port and its tree
+proc set_aclk_delay {count} {
+    global block
+    set port [$block findBTerm aclk]
+    set chain [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[string match aclk_delay_* [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    set port_net [$port getNet]
+    if {[llength $chain]} {
+        set last [$block findInst [lindex $chain end]]
+        set tree_net [[$last findITerm Y] getNet]
+        foreach name $chain {
+            set inst [$block findInst $name]
+            set net [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne $tree_net} {
+                odb::dbNet_destroy $net
+            }
+        }
+        foreach term [$tree_net getITerms] {
+            $term connect $port_net
+        }
+        odb::dbNet_destroy $tree_net
+    }
+    if {$count == 0} {
+        return
+    }
+    set loads [$port_net getITerms]
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[[$block getCoreArea] yMin] + 2000}]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set net $port_net
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [odb::dbInst_create $block $master aclk_delay_$index]
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $block aclk_delay_$index]
+        $net setSigType CLOCK
+        [$inst findITerm Y] connect $net
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    foreach term $loads {
+        $term connect $net
+    }
+}
+
+# Time the trees as built
+# Placement estimates leave out the wires of ideal clocks, so the clocks are
+# propagated first.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay the aclk tree to meet clk at the crossings
+# Each tree is balanced alone, and the small aclk tree comes out about
+# 240 ps ahead of clk at SS. Buffers between the aclk port and its tree root
+# add the difference, measured at the registers on paths between the clocks.
+set aclk_buffers 0
+set per_buffer 28.0
+for {set round 0} {$round < 5} {incr round} {
+    lassign [crossing_means clk aclk ss] clk_mean aclk_mean
+    set difference [expr {$clk_mean - $aclk_mean}]
+    puts [format "aclk delay round %d: %d buffers, clk %.1f ps, aclk %.1f ps, difference %.1f ps" \
+        $round $aclk_buffers $clk_mean $aclk_mean $difference]
+    if {$round > 0 && $aclk_buffers != $last_buffers} {
+        set per_buffer [expr {max(5.0, ($last_difference - $difference) / ($aclk_buffers - $last_buffers))}]
+    }
+    set count [expr {max(0, $aclk_buffers + round($difference / $per_buffer))}]
+    if {$count == $aclk_buffers} break
+    set last_buffers $aclk_buffers
+    set last_difference $difference
+    set_aclk_delay $count
+    set aclk_buffers $count
+    estimate_parasitics -placement
+}
+
+# Set each SRAM clock ahead of the registers that drive it
+# The SRAM inputs need 50 ps of hold, so each SRAM clock should arrive about
+# 40 ps before the clock of the registers that drive its inputs at FF. The
+# SRAM buffer is fed from the input net of its leaf buffer or, where that
+# comes nearer the target, from the next net up. Further steps up did not
+# converge, because the longer feed wire ate the gain.
+set sram_lead 40.0
+set sram_targets {}
+lassign [::clock_arrival::measure clk] name clock_pins clock_means
+set register_times {}
+dict for {pin corners} $clock_pins {
+    dict set register_times [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners ff]]
+}
+for {set index 0} {[$block findInst sram_clock_buffer_$index] ne "NULL"} {incr index} {
+    set buffer [$block findInst sram_clock_buffer_$index]
+    foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[[[$term getInst] getMaster] isBlock]} {
+            set macro [[$term getInst] getName]
+        }
+    }
+    set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
+    set times {}
+    foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+        set start_name [sta::get_full_name $start]
+        if {[dict exists $register_times $start_name]} {
+            lappend times [dict get $register_times $start_name]
+        }
+    }
+    if {![llength $times]} {
+        error "no registers found driving $macro"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set feed [[$buffer findITerm A] getNet]
+    set driver [net_driver $feed]
+    set parent ""
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set parent [[$driver findITerm A] getNet]
+    }
+    dict set sram_targets $index [list $macro [sta::find_pin $macro/clk] [expr {$mean - $sram_lead}] $feed $parent]
+}
+set sram_errors {}
+foreach step {leaf parent} {
+    dict for {index target} $sram_targets {
+        lassign $target macro pin time feed parent
+        set arrival [pin_arrival $pin clk ff]
+        dict set sram_errors $index $step [expr {abs($arrival - $time)}]
+        puts [format "%s fed from the %s net: %.1f ps at FF, target %.1f ps" $macro $step $arrival $time]
+        if {$step eq "leaf" && $parent ne ""} {
+            [[$block findInst sram_clock_buffer_$index] findITerm A] connect $parent
+        }
+    }
+    if {$step eq "leaf"} {
+        estimate_parasitics -placement
+    }
+}
+dict for {index target} $sram_targets {
+    lassign $target macro pin time feed parent
+    set errors [dict get $sram_errors $index]
+    if {$parent eq "" || [dict get $errors leaf] <= [dict get $errors parent]} {
+        [[$block findInst sram_clock_buffer_$index] findITerm A] connect $feed
+        puts "$macro stays on its leaf feed"
+    } else {
+        puts "$macro moves to the next net up"
+    }
+}
+estimate_parasitics -placement
+
 # Time against the built tree
 # Sourcing the SDC again moves the port budgets to the registers' mean
 # clock arrival.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $sdc_func
+
+# Leave out the setup of the free scan enable
+# Neither sign-off mode times scan_en, and its net reaches every flop, so
+# setup repair at the functional clock would only add buffers to it.
+free_scan_enable
+set_false_path -setup -from [get_ports $scan_enable_port]
 estimate_parasitics -placement
 set before [dict create ss [corner_slacks ss] ff [corner_slacks ff]]
 

@@ -33,13 +33,13 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $sdc_func
-set block [ord::get_db_block]
 
-# Route globally
-# Congestion is allowed here so that the overflow gets reported and
-# pictured; the stage fails on it at the end.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-tee -variable messages [list global_route -verbose -allow_congestion -congestion_report_file $build/groute_congestion.rpt]
+# Leave out the setup of the free scan enable
+# Neither sign-off mode times scan_en, and its net reaches every flop, so
+# setup repair at the functional clock would only add buffers to it.
+free_scan_enable
+set_false_path -setup -from [get_ports $scan_enable_port]
+set block [ord::get_db_block]
 
 # Return setup and hold WNS and TNS of one corner in ps
 proc corner_slacks {corner} {
@@ -51,7 +51,35 @@ proc corner_slacks {corner} {
     return $figures
 }
 
+# Route globally
+# Congestion is allowed here so that the overflow gets reported and
+# pictured; the stage fails on it at the end.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+tee -variable first_messages [list global_route -verbose -allow_congestion -congestion_report_file $build/groute_congestion.rpt]
+
 # Time with the routed estimates
+estimate_parasitics -global_routing
+set before [dict create ss [corner_slacks ss] ff [corner_slacks ff]]
+
+# Repair with the routed estimates
+# Hold is repaired at both corners with RVT buffers, and the moved and added
+# cells are routed again incrementally.
+global_route -start_incremental
+set_dont_use $dont_use_repair
+repair_design
+repair_timing -setup -skip_pin_swap
+set repair_before [llength [$block getInsts]]
+set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+repair_timing -hold -hold_margin 5
+unset_dont_use {*_ASAP7_75t_L}
+set_dont_use $dont_use_repair
+set hold_buffers [expr {[llength [$block getInsts]] - $repair_before}]
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+tee -variable messages [list global_route -end_incremental -verbose -allow_congestion \
+    -congestion_report_file $build/groute_congestion.rpt]
 estimate_parasitics -global_routing
 check_constrained
 foreach corner {ss ff} {
@@ -62,29 +90,38 @@ foreach corner {ss ff} {
 report_clock_skew -setup -digits 1 > $build/groute_skew.rpt
 
 # Summarize overflow and timing
+# The incremental route prints its own table when it reroutes with
+# congestion, and the last table printed stands.
 set report [open $build/groute.rpt w]
-set table 0
-set lines 0
 set overflow ""
-foreach line [split $messages \n] {
-    if {[regexp {^Layer\s+Resource} $line]} {
-        set table 1
-    }
-    if {$table} {
-        puts $report $line
-        incr lines
-        if {[regexp {^Total} $line]} {
-            set overflow [lindex $line end]
-            set table 0
+foreach {pass text} [list first $first_messages incremental $messages] {
+    set table 0
+    set lines {}
+    foreach line [split $text \n] {
+        if {[regexp {^Layer\s+Resource} $line]} {
+            set table 1
+            set lines {}
+        }
+        if {$table} {
+            lappend lines $line
+            if {[regexp {^Total} $line]} {
+                set overflow [lindex $line end]
+                set table 0
+            }
         }
     }
+    if {[llength $lines]} {
+        puts $report "$pass global route"
+        puts $report [join $lines \n]
+    }
 }
-if {!$lines} {
-    puts $report [join [lsearch -all -inline -regexp [split $messages \n] {(?i)overflow}] \n]
-}
+puts $report "hold repair cells  $hold_buffers"
 puts $report "                   setup WNS   setup TNS    hold WNS    hold TNS (ps)"
+dict for {corner figures} $before {
+    puts $report [format "%-18s %9.1f %11.1f %11.1f %11.1f" "$corner before repair" {*}$figures]
+}
 foreach corner {ss ff} {
-    puts $report [format "%-18s %9.1f %11.1f %11.1f %11.1f" $corner {*}[corner_slacks $corner]]
+    puts $report [format "%-18s %9.1f %11.1f %11.1f %11.1f" "$corner after repair" {*}[corner_slacks $corner]]
 }
 close $report
 puts [exec cat $build/groute.rpt]

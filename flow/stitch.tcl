@@ -226,10 +226,11 @@ foreach name [dict keys $constants] {
     odb::dbNet_destroy $net
 }
 
-# Buffer the long scan links
+# Buffer the long scan links and the scan enable
 # The chain tails run to the output pins at the south-east corner, and that
 # wire would otherwise load the last flop of each chain on its functional
-# path.
+# path. The scan enable reaches every flop and clock gate.
+free_scan_enable
 estimate_parasitics -placement
 repair_design
 
