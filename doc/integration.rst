@@ -71,7 +71,10 @@ The block routes signals on M1 to M7 and leaves every third M7 track free
 over its whole area for the top's frame-store buses. M8 and M9 belong to the
 chip grid. The block's supply pins are single 32 nm M7 wires on the other
 tracks. Connect them from the chip grid's M8 straps, whose crossings with
-these wires are the feed points of the block's IR analysis.
+these wires are the feed points of the block's IR analysis. That analysis
+assumes east-west M8 straps at a pitch of 21.6 um, VDD from 5.4 um and VSS
+from 16.2 um above the block's south edge. A sparser chip grid leaves longer
+M7 runs between feeds and a larger drop inside the block.
 
 The block's static IR limit of 2% per rail is measured from those feed
 points. The drop in the chip grid above them is the chip's budget, so plan

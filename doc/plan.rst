@@ -369,6 +369,11 @@ the two clock ports at the block's edge within 15 ps. This allowance is
 added to the setup and hold uncertainty of every path between the two
 clocks, in both directions.
 
+Inside the block, the mean insertion delay of the two clocks at the
+registers on paths between them must differ by at most 30 ps at SS and at
+FF. The ``aclk`` tree is much smaller than the ``clk`` tree, so the flow
+puts a chain of buffers between the ``aclk`` port and its tree to meet this.
+
 Clock gates are library cells (``ICGx*_ASAP7_75t_R``) behind
 ``spo_clock_gate``, with registered enables. They cover each engine, each
 beat buffer, the traceback shift registers and the output packer's reads.
@@ -514,7 +519,9 @@ which carry the current sideways. M7 has no legal width between 32 and 160
 nm, so the block's M7 supply wires are single 32 nm wires on free tracks,
 counted against the block's two thirds of M7. They are the block's supply
 pins. The chip grid's M8 straps cross them, and those crossings are the feed
-points for the IR analysis.
+points for the IR analysis. The analysis assumes M8 straps that run east to
+west at a pitch of 21.6 um, VDD from 5.4 um and VSS from 16.2 um above the
+block's south edge, which gives 424 feed points on each rail.
 
 The static IR drop limit of 2% per rail is the block's own, measured from
 those feed points. The drop in the chip grid above them is the chip's

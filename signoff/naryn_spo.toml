@@ -1,4 +1,4 @@
-include = "signoff/naryn_spo.limits.toml"
+include = ["signoff/naryn_spo.limits.toml", "signoff/naryn_spo.feeds.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["clk", "aclk"]]
