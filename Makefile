@@ -2,6 +2,7 @@
 
 BUILD ?= build/naryn_spo
 THREADS ?= 8
+ROUTE_THREADS ?= 12
 RTL ?= $(sort $(wildcard rtl/*.sv))
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -98,7 +99,7 @@ $(BUILD)/groute.odb: $(BUILD)/groute.md5
 	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/groute.log flow/groute.tcl,groute)
 
 $(BUILD)/droute.odb: $(BUILD)/droute.md5
-	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/droute.log flow/droute.tcl,droute)
+	$(call timed,THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/droute.log flow/droute.tcl,droute)
 
 $(BUILD)/final.odb: $(BUILD)/final.md5
 	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/final.log flow/final.tcl,final)

@@ -10,11 +10,14 @@ if {![grt::have_routes]} {
 }
 
 # Fill the rows
-# Decap cells go in first and fillers close the remaining gaps, all RVT.
+# Decap cells go in first and fillers close the remaining gaps. A gap takes
+# the flavour of its neighbours' implant, so each flavour has its own set.
 # They go in before routing so that the router sees their rails.
-set fill_masters {
-    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+set fill_masters {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$vt
+    }
 }
 filler_placement -prefix FILL_ $fill_masters
 global_connect
@@ -22,8 +25,7 @@ check_placement -verbose
 
 # Route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $build/droute_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $build/droute_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # Count the router's markers
 # The sign-off routing check judges them, so the stage reports them and goes on.

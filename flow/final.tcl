@@ -96,7 +96,7 @@ close $report
 puts [exec cat $build/final.rpt]
 
 # Take a picture of the layout
-if {[catch {save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+if {[catch {save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
         $build/final.png} problem]} {
     puts "no layout picture: $problem"
 }

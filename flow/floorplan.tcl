@@ -84,25 +84,56 @@ set gap [expr {($core_width - $row_width) / [llength $macro_pairs]}]
 if {$gap < $macro_channel} {
     error [format "macro row of %.1f um leaves gaps of %.1f um in a core %.1f um wide" $row_width $gap $core_width]
 }
+# Put the SRAM pins on M4 tracks
+# The SRAM pins are 24 nm squares on M4 inside the macro's obstruction, and
+# the router reaches one only when an M4 track runs through it. Macro rows
+# therefore start on a grid of the row height and the M4 pitch together
+# (2.16 um from the core origin), which puts the pins on tracks.
+set m4_grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+set m4_origin [lindex [$m4_grid getGridY] 0]
+set m4_step [expr {[lindex [$m4_grid getGridY] 1] - $m4_origin}]
+set row_step [expr {round($row_height * $dbu)}]
+set step $row_step
+while {$step % $m4_step} {
+    incr step $row_step
+}
+set macro_row_step [expr {double($step) / $dbu}]
+
 set x $core_x0
 foreach pair $macro_pairs {
     lassign $pair west east
     lassign [macro_size $west] width height
-    set y [snap [expr {$core_y1 - $height}] $core_y0 $row_height floor]
+    set y [snap [expr {$core_y1 - $height}] $core_y0 $macro_row_step floor]
     place_macro -macro_name [[find_macro $west] getName] -location [list $x $y] -orientation MY -exact
     set x [snap [expr {$x + $width + $macro_channel}] $core_x0 $site_width ceil]
     lassign [macro_size $east] width height
-    set y [snap [expr {$core_y1 - $height}] $core_y0 $row_height floor]
+    set y [snap [expr {$core_y1 - $height}] $core_y0 $macro_row_step floor]
     place_macro -macro_name [[find_macro $east] getName] -location [list $x $y] -orientation R0 -exact
     set x [snap [expr {$x + $width + $gap}] $core_x0 $site_width ceil]
 }
 lassign [macro_size [lindex $macro_stack 0]] width height
 set x [snap [expr {$core_x1 - $width}] $core_x0 $site_width floor]
-set y [snap [expr {$core_y1 - $height}] $core_y0 $row_height floor]
+set y [snap [expr {$core_y1 - $height}] $core_y0 $macro_row_step floor]
 foreach key $macro_stack {
     lassign [macro_size $key] width height
     place_macro -macro_name [[find_macro $key] getName] -location [list $x $y] -orientation $stack_orientation -exact
-    set y [snap [expr {$y - $height}] $core_y0 $row_height floor]
+    set y [snap [expr {$y - $height}] $core_y0 $macro_row_step floor]
+}
+
+# Stop on SRAM pins off the M4 tracks
+set off_track 0
+foreach key [dict keys $macro_kinds] {
+    set inst [find_macro $key]
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+        lassign [$term getAvgXY] found x_pin y_pin
+        if {($y_pin - $m4_origin) % $m4_step} {
+            incr off_track
+        }
+    }
+}
+if {$off_track} {
+    error "$off_track SRAM signal pins lie off the M4 tracks"
 }
 
 # Fix the macros and give them keep-outs
