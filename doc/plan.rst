@@ -486,7 +486,11 @@ fixed at RTL freeze. The scan swap adds 0.073 um2 a flop.
 All macros stand in one row along the north edge, in data order from west to
 east: C0|C1, C2|C3, S0|S1, and D0 above D1. Every macro pin lies on one
 vertical edge (M4), so the two macros of a pair face each other across a
-channel of about 12 um, which also takes their hold buffers. The logic band
+channel of about 12 um, which also takes their hold buffers. The pins are
+24 nm squares on M4 that the router reaches only along an M4 track through
+them, so every macro's lower edge lies on a 2.16 um grid from the core
+origin, the common multiple of the 270 nm row height and the 48 nm M4 pitch.
+The logic band
 below the macros holds the input register at the west edge, the read
 registers at the channel mouths, the engines in two rows of four, the
 survivor store and traceback below S0|S1, the output packer at the east edge

@@ -34,6 +34,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis; the RTL ties scan_out low"
 
+# Structure the specification calls for
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch between the last clk flop and the first aclk flop of scan chain 4, open while clk is low"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY (0), as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "only word accesses are meant, so address bits 1 and 0 are ignored, and the protection bits are ignored, as the interface specification states"
+
 # Port budgets of the specification beyond the locked interfaces
 [[timing.port]]
 name = "rst_n"
