@@ -120,7 +120,9 @@ Ports
      - out
      - 16
      -
-     - scan chain outputs, 0 in the RTL
+     - scan chain outputs, 0 in the RTL; once the chains are stitched
+       they carry the chain tails, and their value in functional mode is
+       not defined
 
 Candidate input
 ---------------

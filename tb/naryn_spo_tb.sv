@@ -501,9 +501,9 @@ module naryn_spo_tb;
     endfunction
 
     // Sample the core ports
+    // The scan outputs are left out, because they carry the chain tails
+    // once the chains are stitched.
     function automatic void sample_core();
-        if (scan_out !== '0) fail($sformatf("scan_out=%h, expected 0", scan_out));
-
         if (!rst_n) begin
             if (!core_in_reset) core_checks = 1;
             if (core_checks && (cand_ready !== 0 || dec_valid !== 0))
