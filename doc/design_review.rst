@@ -44,8 +44,9 @@ Flow runs are recorded under ``runs/``.
      - serious
      - Every gate is held open while ``rst_n`` is asserted; port and reset
        control flops stay on the ungated clock.
-     - bench ``reset_both``; gate-level runs of the sign-off; four-state
-       reset simulation (planned with the first full pass)
+     - bench ``reset_both``; gate-level runs of the sign-off (all pass on
+       both netlists in trial-7); four-state reset simulation (passes on
+       the trial-7 netlist)
    * - R5
      - A transfer completes in the first cycle of reset, when the ready flop
        was set in the cycle before.
@@ -75,7 +76,8 @@ Flow runs are recorded under ``runs/``.
      - The 2% is the block's own budget, measured from the feed points at
        the chip grid's M8 crossings. The chip grid's drop is the chip's
        budget, as the integration notes state.
-     - IR run of the first full pass
+     - IR run of trial-7: 1.99% on VDD and 1.68% on VSS from 424 feed
+       points a rail
    * - R9
      - SRAM power is counted twice in the IR run.
      - minor
@@ -92,7 +94,8 @@ Flow runs are recorded under ``runs/``.
      - Only flops and clock buffers in RVT give 24 to 27% RVT, below 30%.
      - minor
      - Logic maps to RVT and LVT, SLVT only by repair, hold buffers RVT.
-     - Vt mix script on the routed netlist (first full pass)
+     - Vt mix script on the routed netlist: RVT 37.4%, SLVT 0.0% in
+       trial-7
    * - R12
      - A registered ``dec_ready`` halves the output rate.
      - minor

@@ -1,12 +1,13 @@
 Naryn-SPO runs
 ==============
 
-Each row is one run of the flow, at 8 threads. WNS, TNS and hold are at the
-SS corner with ideal clocks, scan flops, 5% derate and 30 ps setup
-uncertainty, after placement parasitics estimated from the placement.
-Trial-4 and trial-5 are also timed at the FF corner and with the clock
-trees built. DRC needs detailed routing, which no run has reached yet. The area is the
-die.
+Each row is one run of the flow, at 8 threads (12 for detailed routing).
+Up to trial-3, WNS, TNS and hold are at the SS corner with ideal clocks,
+scan flops, 5% derate and 30 ps setup uncertainty, with parasitics
+estimated from the placement. From trial-4 on they are timed with the clock
+trees built and also at FF, at global route or, for trial-7, by the
+sign-off run with extracted parasitics. DRC is the sign-off deck's count
+after detailed routing. The area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +67,25 @@ die.
      - not routed
      - 284.6 x 179.6
 
+   * - trial-6
+     - ``6debe39``
+     - detailed route, stopped by DRT-0255 in its first iteration
+     - +4.3
+     - 0
+     - +7.7 (FF +0.8)
+     - 0
+     - not finished
+     - 284.6 x 179.6
+   * - trial-7
+     - ``a3404fa``
+     - GDS and a whole sign-off run
+     - +16.5
+     - 0
+     - -4.7 (FF -10.8)
+     - 0
+     - 0
+     - 284.6 x 179.6
+
 Records
 -------
 
@@ -74,3 +94,6 @@ Records
 * First scan stitch, clock trees and global route (trial-4 and trial-5).
 * RTL as the synthesis front end reads it: the mutant run's check of the
   unmutated RTL failed, and two units were rewritten.
+* First detailed route: clock trees balanced across the two clocks, SRAM
+  pins off the M4 tracks, and the first whole sign-off run (trial-6 and
+  trial-7).
