@@ -92,6 +92,15 @@ item [expr {$intruders == 0}] "no cell in a macro keep-out ($intruders found)"
 # Macro order and orientation
 set stack_x [[[find_macro [lindex $macro_stack 0]] getBBox] xMin]
 set previous [$core xMin]
+# Macro rows start on the grid of the row height and the M4 pitch together
+set m4_grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+set m4_step [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set macro_row_step $row_step
+while {$macro_row_step % $m4_step} {
+    incr macro_row_step $row_step
+}
+
 foreach pair $macro_pairs {
     lassign $pair west east
     set west_inst [find_macro $west]
@@ -108,7 +117,7 @@ foreach pair $macro_pairs {
     item [expr {$channel >= $macro_channel * $dbu && $channel <= ($macro_channel + 1) * $dbu}] "$west|$east channel [um $channel] um"
     foreach box [list $west_box $east_box] key $pair {
         set top_gap [expr {[$core yMax] - [$box yMax]}]
-        item [expr {$top_gap >= 0 && $top_gap < [[[lindex [$block getRows] 0] getSite] getHeight]}] "$key at the north edge"
+        item [expr {$top_gap >= 0 && $top_gap < $macro_row_step}] "$key at the north edge"
     }
     set previous [$east_box xMax]
 }
@@ -121,7 +130,7 @@ item [expr {[$upper_inst getOrient] eq $stack_orientation && [$lower_inst getOri
     "$upper and $lower oriented [$upper_inst getOrient] [$lower_inst getOrient]"
 item [expr {[$upper_box xMin] == [$lower_box xMin] && [$upper_box yMin] >= [$lower_box yMax] && [$lower_box xMin] >= $previous}] \
     "$upper above $lower at the east end"
-item [expr {[$core yMax] - [$upper_box yMax] < [[[lindex [$block getRows] 0] getSite] getHeight]}] "$upper at the north edge"
+item [expr {[$core yMax] - [$upper_box yMax] < $macro_row_step}] "$upper at the north edge"
 
 # Pin sides
 set sides {}
