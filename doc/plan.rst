@@ -479,9 +479,14 @@ and SLVT is used only by timing repair. The final netlist must keep SLVT at
 Floorplan
 ---------
 
-The outline is sized from the cell area of the full-scan netlist with taps,
+The outline was sized from the cell area of the full-scan netlist with taps,
 plus 15,385 um2 of macros, at 54% utilization and 1.6 wide to 1 tall, and is
-fixed at RTL freeze. The scan swap adds 0.073 um2 a flop.
+fixed at RTL freeze. The scan swap adds 0.073 um2 a flop. The flow settings
+hold the frozen figures: a core of 280.314 x 175.23 um (5,191 sites of 54 nm
+by 649 rows of 270 nm) inside a margin of 2.16 um, which gives the die of
+284.634 x 179.55 um (51,106 um2). The floorplan stops when a netlist needs
+more than 60% of that core, and the floorplan check holds the die and the
+core to the settings.
 
 All macros stand in one row along the north edge, in data order from west to
 east: C0|C1, C2|C3, S0|S1, and D0 above D1. Every macro pin lies on one
@@ -525,8 +530,20 @@ counted against the block's two thirds of M7. They are the block's supply
 pins. The chip grid's M8 straps cross them, and those crossings are the feed
 points for the IR analysis. The analysis assumes M8 straps that run east to
 west at a pitch of 21.6 um, VDD from 5.4 um and VSS from 16.2 um above the
-block's south edge, which gives 424 feed points on each rail.
+block's south edge.
 
 The static IR drop limit of 2% per rail is the block's own, measured from
 those feed points. The drop in the chip grid above them is the chip's
 budget.
+
+The supply wires stand every 42 M7 tracks (2.688 um) for each rail, which
+gives 106 wires a rail and 848 feed points. The first grid had them every
+84 tracks, and its drop was 1.99% on VDD (trial-7). The drop map of that run
+put the loss in the M7 wires themselves. A 32 nm wire has 12.5 ohm/um, and
+each wire carried the current of a strip 5.4 um wide for up to 10.8 um from
+its feed point, which alone accounts for about 8 mV in the dense logic
+(2.1 uA/um2) and 12 to 14 mV beside the decision SRAMs at the east end,
+against 0.6 to 1 mV in the sparse corners. Halving the wire pitch halves
+that part of the drop, and costs the block one more M7 track in 42 for each
+rail. The aim is 1.9% or less on both rails, so that the cells which
+closure adds leave at least 0.1 point of margin.

@@ -29,24 +29,32 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core
-# The tap area depends on the core size, so the estimate is repeated until it settles.
+# Check the fixed outline against the netlist
+# The outline is fixed, so the netlist has to fit it: the cells with their
+# scan flops, taps and macros must stay under the utilization limit.
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set site_width [expr {double([[$tap_master getSite] getWidth]) / $dbu}]
 set row_height [expr {double([[$tap_master getSite] getHeight]) / $dbu}]
 set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
-set taps_area 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-    set core_area [expr {($cell_area + $flops * $scan_area_per_flop + $taps_area + $macro_area) / $utilization}]
-    set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-    set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
-    set rows [expr {round($core_height / $row_height)}]
-    set taps_area [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
+foreach {figure step} [list core_width $site_width core_height $row_height] {
+    set steps [expr {[set $figure] / $step}]
+    if {abs($steps - round($steps)) > 1e-6} {
+        error "$figure of [set $figure] um is not a whole number of [format %.3f $step] um steps"
+    }
 }
-set die_width [expr {$core_width + 2 * $die_margin}]
-set die_height [expr {$core_height + 2 * $die_margin}]
+if {abs($die_width - $core_width - 2 * $die_margin) > 1e-6 || abs($die_height - $core_height - 2 * $die_margin) > 1e-6} {
+    error "die $die_width x $die_height um does not hold the core with a margin of $die_margin um"
+}
+set rows [expr {round($core_height / $row_height)}]
+set taps_area [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
+set needed [expr {$cell_area + $flops * $scan_area_per_flop + $taps_area + $macro_area}]
+set needed_share [expr {$needed / ($core_width * $core_height)}]
 puts [format "cells %.1f um2, %d flops, taps %.1f um2, macros %.1f um2" $cell_area $flops $taps_area $macro_area]
-puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" $core_width $core_height $die_width $die_height [expr {100 * $needed_share}]]
+if {$needed_share > $utilization_limit} {
+    error [format "the netlist needs %.0f um2, %.1f%% of the fixed core, above the limit of %.0f%%: the outline no longer fits" \
+        $needed [expr {100 * $needed_share}] [expr {100 * $utilization_limit}]]
+}
 
 # Create rows and tracks
 initialize_floorplan -site $site \

@@ -62,15 +62,17 @@ estimate_parasitics -global_routing
 set before [dict create ss [corner_slacks ss] ff [corner_slacks ff]]
 
 # Repair with the routed estimates
-# Hold is repaired at both corners with RVT buffers, and the moved and added
-# cells are routed again incrementally.
+# Slew and capacitance keep a margin for the detailed route. Hold is repaired
+# at both corners with RVT buffers, with a margin for what the detailed route,
+# the legalization and extraction take from it (up to 12 ps in trial-7), and
+# the moved and added cells are routed again incrementally.
 global_route -start_incremental
 set_dont_use $dont_use_repair
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -skip_pin_swap
 set repair_before [llength [$block getInsts]]
 set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $route_hold_margin
 unset_dont_use {*_ASAP7_75t_L}
 set_dont_use $dont_use_repair
 set hold_buffers [expr {[llength [$block getInsts]] - $repair_before}]

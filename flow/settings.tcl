@@ -53,11 +53,19 @@ set buffer_cell {BUFx2_ASAP7_75t_R A Y}
 set units {u_candidate_buffer g_engine u_survivor_store u_traceback u_output_packer u_registers}
 
 # Floorplan
-set utilization 0.54
-set utilization_limit 0.60
-set aspect_ratio 1.6
-set scan_area_per_flop 0.073
+# The outline is fixed at RTL freeze (the plan, section Floorplan, gives its
+# derivation): a core of 280.314 x 175.23 um inside a margin of 2.16 um. The
+# floorplan stops when the netlist needs more than the utilization limit.
+set core_width 280.314
+set core_height 175.23
 set die_margin 2.16
+set die_width 284.634
+set die_height 179.55
+set utilization_limit 0.60
+# Targets of the outline, which the own outline check judges
+set aspect_ratio 1.6
+set utilization 0.54
+set scan_area_per_flop 0.073
 set macro_halo 2.0
 set macro_channel 12.0
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -97,9 +105,16 @@ set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Power grid
 set supply_layer M7
-set supply_pitch_tracks 84
+# A supply wire every 42 M7 tracks (2.688 um) for each rail; see the plan,
+# section Power grid, for the drop that it leaves.
+set supply_pitch_tracks 42
 
 # Placement
 set place_density 0.62
 set dont_use_repair {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set slvt_cells {*_ASAP7_75t_SL}
+
+# Repair margins at global route, in percent of the limits and in ps
+set route_slew_margin 15
+set route_cap_margin 15
+set route_hold_margin 12

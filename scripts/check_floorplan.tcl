@@ -46,8 +46,24 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
-item [expr {$placed_utilization <= $utilization_limit}] [format "utilization %.1f%% (core sized for %.0f%%, limit %.0f%%)" \
-    [expr {100 * $placed_utilization}] [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+item [expr {$placed_utilization <= $utilization_limit}] [format "utilization %.1f%% (limit %.0f%%)" \
+    [expr {100 * $placed_utilization}] [expr {100 * $utilization_limit}]]
+
+# Fixed outline
+# The die and core are the figures of the flow settings, to the database unit.
+proc same_box {box x0 y0 x1 y1} {
+    global dbu
+    foreach found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] wanted [list $x0 $y0 $x1 $y1] {
+        if {$found != round($wanted * $dbu)} {
+            return 0
+        }
+    }
+    return 1
+}
+item [same_box $die 0 0 $die_width $die_height] \
+    "die [um [$die dx]] x [um [$die dy]] um (fixed at $die_width x $die_height um)"
+item [same_box $core $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]] \
+    "core [um [$core dx]] x [um [$core dy]] um at ([um [$core xMin]], [um [$core yMin]]) (fixed at $core_width x $core_height um, margin $die_margin um)"
 
 # Macro placement
 item [expr {[macro_placement_errors] == 0}] "macros fixed, on the placement grid, inside the core and apart"

@@ -60,3 +60,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_group_cycles"
 max = 768
+
+# Outline, fixed at RTL freeze: die 284.634 x 179.55 um
+[[goal]]
+figure = "die_area_um2"
+min = 51105
+max = 51107
