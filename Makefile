@@ -18,7 +18,7 @@ FUNC_SDC = constraints/naryn_spo_func.sdc
 SHIFT_SDC = constraints/naryn_spo_shift.sdc
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
-STAGES = synth floorplan scan pdn place stitch cts groute droute final
+STAGES = synth floorplan scan pdn place stitch cts groute droute eco final
 
 INPUTS_synth = $(RTL) flow/synth.tcl $(SETTINGS)
 INPUTS_floorplan = $(BUILD)/synth.v flow/floorplan.tcl $(COMMON) $(FUNC_SDC)
@@ -29,7 +29,8 @@ INPUTS_stitch = $(BUILD)/place.odb flow/stitch.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_cts = $(BUILD)/stitch.odb flow/cts.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_groute = $(BUILD)/cts.odb flow/groute.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_droute = $(BUILD)/groute.odb flow/droute.tcl $(COMMON) $(FUNC_SDC)
-INPUTS_final = $(BUILD)/droute.odb flow/final.tcl $(COMMON) $(FUNC_SDC)
+INPUTS_eco = $(BUILD)/droute.odb flow/eco.tcl $(COMMON) $(FUNC_SDC)
+INPUTS_final = $(BUILD)/eco.odb flow/final.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_check = $(BUILD)/place.odb scripts/check_floorplan.tcl $(COMMON) $(FUNC_SDC)
 
 .PHONY: all $(STAGES) check early signoff ci ci-sources clean FORCE
@@ -47,6 +48,7 @@ stitch: $(BUILD)/stitch.odb
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 droute: $(BUILD)/droute.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 check: $(BUILD)/check.ok
 
@@ -71,7 +73,8 @@ $(BUILD)/stitch.md5: | $(BUILD)/place.odb
 $(BUILD)/cts.md5: | $(BUILD)/stitch.odb
 $(BUILD)/groute.md5: | $(BUILD)/cts.odb
 $(BUILD)/droute.md5: | $(BUILD)/groute.odb
-$(BUILD)/final.md5: | $(BUILD)/droute.odb
+$(BUILD)/eco.md5: | $(BUILD)/droute.odb
+$(BUILD)/final.md5: | $(BUILD)/eco.odb
 $(BUILD)/check.md5: | $(BUILD)/place.odb
 
 $(BUILD)/synth.v: $(BUILD)/synth.md5
@@ -101,6 +104,10 @@ $(BUILD)/groute.odb: $(BUILD)/groute.md5
 $(BUILD)/droute.odb: $(BUILD)/droute.md5
 	$(call timed,THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/droute.log flow/droute.tcl,droute)
 
+# The ECO routes at the routing thread count, so that it repeats exactly
+$(BUILD)/eco.odb: $(BUILD)/eco.md5
+	$(call timed,THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/eco.log flow/eco.tcl,eco)
+
 $(BUILD)/final.odb: $(BUILD)/final.md5
 	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/final.log flow/final.tcl,final)
 
@@ -110,7 +117,7 @@ $(BUILD)/check.ok: $(BUILD)/check.md5
 
 # Hand-off
 INPUTS_gds = $(BUILD)/final.odb flow/gds.tcl flow/gds.py $(SETTINGS)
-INPUTS_views = $(BUILD)/final.odb flow/views.tcl $(COMMON) $(FUNC_SDC)
+INPUTS_views = $(BUILD)/final.odb flow/views.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC)
 
 .PHONY: gds views
 
@@ -165,7 +172,8 @@ OWN_START_ODB ?= $(BUILD)/scan.odb
 OWN_SYNTH ?= $(BUILD)/synth.v
 OWN_SPEF ?= $(wildcard $(BUILD)/final.spef)
 OWN_THREADS ?= 4
-OWN_CHECKS = scan-flush reset-sim vt-mix utilization clock-report
+OWN_LEF ?= $(BUILD)/views/naryn_spo.lef
+OWN_CHECKS = scan-flush reset-sim vt-mix utilization clock-report abstract
 OWN_CASES = $(BUILD)/own/cases
 RUN_OWN = $(OPENROAD) -exit -no_init
 OWN_QUIET = '^\[INFO\|^OpenROAD \|^Features\|licensed\|STA-1111\|STA-1140'
@@ -200,6 +208,9 @@ clock-report:
 		-log $(BUILD)/clock_report.log scripts/clock_report.tcl > /dev/null; \
 	status=$$?; grep -v $(OWN_QUIET) $(BUILD)/clock_report.log; exit $$status
 
+abstract:
+	scripts/check_lef.py $(OWN_LEF)
+
 # Run every own check, one after the other, and fail if any failed
 own-checks:
 	@failed=""; \
@@ -229,6 +240,8 @@ BAD_ODB = BUILD=$(OWN_CASES) ODB=$(OWN_CASES)/tiny.odb THREADS=1
 BAD_VT_MIX = $(BAD_ODB) $(RUN_OWN) -threads 1 scripts/vt_mix.tcl
 BAD_UTILIZATION = $(BAD_ODB) START_ODB=$(OWN_CASES)/tiny.odb $(RUN_OWN) -threads 1 scripts/utilization.tcl
 BAD_CLOCK_REPORT = $(BAD_ODB) SPEF= $(RUN_OWN) -threads 1 scripts/clock_report.tcl
+BAD_ABSTRACT = scripts/check_lef.py tests/cases/abstract_bad.lef
+BAD_FLOORPLAN = $(BAD_ODB) $(RUN_OWN) -threads 1 scripts/check_floorplan.tcl
 
 own-checks-bad:
 	@mkdir -p $(OWN_CASES)
@@ -238,4 +251,6 @@ own-checks-bad:
 	$(call expect_miss,vt-mix,FAIL vt_mix SLVT,$(BAD_VT_MIX))
 	$(call expect_miss,utilization,FAIL utilization core,$(BAD_UTILIZATION))
 	$(call expect_miss,clock-report,FAIL clock_report aclk reaches no register,$(BAD_CLOCK_REPORT))
+	$(call expect_miss,abstract,FAIL check_lef reserved M7 track at 0.4 um is covered,$(BAD_ABSTRACT))
+	$(call expect_miss,check-floorplan,FAIL die 12.000 x 12.000 um,$(BAD_FLOORPLAN))
 	@echo "every own check failed on its bad input"

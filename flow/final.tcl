@@ -25,24 +25,11 @@ foreach lib $macro_libs {
     read_liberty -corner ff $lib
 }
 
-# Open the routed database
-read_db $build/droute.odb
+# Open the repaired database
+read_db $build/eco.odb
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 set block [ord::get_db_block]
-
-# Rename nets that share a name with an instance
-# The tree stage names each aclk delay net after the buffer that drives it,
-# and a netlist reader rejects a wire and a cell of one name.
-set instances {}
-foreach inst [$block getInsts] {
-    dict set instances [$inst getName] 1
-}
-foreach net [$block getNets] {
-    if {[dict exists $instances [$net getName]]} {
-        $net rename "[$net getName]_net"
-    }
-}
 
 # Connect and check the supplies
 global_connect

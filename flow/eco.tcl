@@ -1,0 +1,447 @@
+# Timing ECO on the routed block
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/droute.odb"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build/eco.odb"}]
+set stem [file rootname $output]
+
+# Read the kit at the slow, typical and fast corners
+# The SRAMs have a typical view only, so it stands in at every corner.
+source $platform/liberty_suppressions.tcl
+set corners {ss tt ff}
+define_corners {*}$corners
+read_lef $tech_lef
+foreach vt {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+
+# Copy the flop views without the clock gates' arc condition
+# The kit conditions the clock gate's clock-to-output arc on its enables, so
+# the timer passes no edge through a gate whose test enable is held at 1 and
+# leaves its registers untimed in shift mode. The run-time copy drops the
+# condition, and the arc then always applies.
+proc gate_arc_copy {lib} {
+    global build
+    if {![string match *_SEQ_* [file tail $lib]]} {
+        return $lib
+    }
+    set copy $build/liberty/[file tail $lib]
+    file mkdir [file dirname $copy]
+    set source [open $lib r]
+    set text [read $source]
+    close $source
+    set dropped [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "\n" text]
+    if {!$dropped} {
+        error "[file tail $lib] has no clock gate arc condition to drop"
+    }
+    set target [open $copy w]
+    puts -nonewline $target $text
+    close $target
+    return $copy
+}
+
+foreach vt {R L SL} {
+    foreach lib [slow_libs $vt] {
+        read_liberty -corner ss [gate_arc_copy $lib]
+        read_liberty -corner tt [gate_arc_copy [string map {_SS_ _TT_} $lib]]
+        read_liberty -corner ff [gate_arc_copy [string map {_SS_ _FF_} $lib]]
+    }
+}
+foreach lib $macro_libs {
+    foreach corner $corners {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# Open the routed block
+read_db $input
+source [file join [file dirname [info script]] common.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+
+# Rename nets that share a name with an instance
+# The tree stage names each aclk delay net after the buffer that drives it.
+# A parasitics reader then puts the net's parasitics on the wrong object, and
+# a netlist reader rejects a wire and a cell of one name.
+set instances {}
+foreach inst [$block getInsts] {
+    dict set instances [$inst getName] 1
+}
+foreach net [$block getNets] {
+    if {[dict exists $instances [$net getName]]} {
+        $net rename "[$net getName]_net"
+    }
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Targets
+# Hold keeps a small margin for the rerouted nets and their neighbours. The
+# clock pins keep 5 ps under the 60 ps limit at the typical corner, where
+# sign-off judges them.
+set hold_margin 5
+set clock_slew_limit 55
+set max_rounds 3
+
+# Extract the parasitics and read them at every corner
+# The kit's extraction rules hold one process corner, as in sign-off.
+proc extract {tag} {
+    global platform stem corners
+    define_process_corner -ext_model_index 0 typical
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $stem.$tag.spef
+    foreach corner $corners {
+        read_spef -corner $corner $stem.$tag.spef
+    }
+    file delete $stem.$tag.spef
+}
+
+# Return setup or hold WNS, TNS and failing endpoints of one corner in ps
+proc corner_figures {corner side} {
+    set wns [sta::time_sta_ui [sta::worst_slack_scene $corner $side]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner $side]]
+    set ends 0
+    foreach path [sta::find_timing_paths -path_delay $side -scenes [sta::find_scene $corner] \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        incr ends
+    }
+    return [list [format %.1f $wns] [format %.1f $tns] $ends]
+}
+
+# Return the clock pins over the slew limit at the typical corner
+# The slow corner's slew bounds the typical one, so only pins over the limit
+# there are looked at again at the typical corner.
+proc clock_slew_misses {} {
+    global clock_slew_limit
+    set pins {}
+    foreach pin [get_pins -quiet {*/CLK */clk}] {
+        if {![sta::is_clock $pin] || [get_property $pin slew_max] <= $clock_slew_limit} continue
+        tee -quiet -variable text [list report_slews -scenes tt $pin]
+        set worst 0.0
+        foreach {match value} [regexp -all -inline {:([0-9.]+)} $text] {
+            set worst [expr {max($worst, $value)}]
+        }
+        if {$worst > $clock_slew_limit} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Return the signal pins over their slew or capacitance limits at any corner
+proc electrical_misses {} {
+    set count 0
+    foreach check {-max_slew -max_capacitance} {
+        tee -quiet -variable text [list report_check_types $check -violators]
+        incr count [regexp -all -line {\(VIOLATED\)} $text]
+    }
+    return $count
+}
+
+# Constrain the block as one sign-off mode does
+# Reading a mode's constraints redefines both clocks, and with them every
+# constraint that refers to them. Shift mode matters for hold because its
+# clocks run at one period, which puts the clk to aclk hold checks on the same
+# edge.
+set mode_constraints [dict create func $sdc_func shift [file join [file dirname $sdc_func] naryn_spo_shift.sdc]]
+proc set_mode {mode} {
+    global mode_constraints
+    read_constraints [dict get $mode_constraints $mode]
+}
+
+# Time both modes at every corner and add a line to the report
+# Setup is judged in functional mode, hold in both.
+proc measure {round} {
+    global corners report figures
+    set failing 0
+    foreach mode {func shift} {
+        set_mode $mode
+        set line [format "%-4s %-5s" $round $mode]
+        foreach corner $corners {
+            lassign [corner_figures $corner max] setup_wns setup_tns setup_ends
+            lassign [corner_figures $corner min] hold_wns hold_tns hold_ends
+            if {$mode eq "func"} {
+                append line [format " | %s %6s %7s %6s %8s %4d" $corner $setup_wns $setup_tns $hold_wns $hold_tns $hold_ends]
+            } else {
+                append line [format " | %s %6s %7s %6s %8s %4d" $corner - - $hold_wns $hold_tns $hold_ends]
+                set setup_ends 0
+            }
+            dict set figures $round $mode $corner [list $setup_wns $setup_tns $setup_ends $hold_wns $hold_tns $hold_ends]
+            incr failing $hold_ends
+            if {$corner eq "ss"} {
+                incr failing $setup_ends
+            }
+        }
+        if {$mode eq "func"} {
+            set electrical [electrical_misses]
+            set clock_pins [llength [clock_slew_misses]]
+            append line [format " | %4d %4d" $electrical $clock_pins]
+        }
+        puts $report $line
+        flush $report
+        puts $line
+    }
+    set_mode func
+    dict set figures $round misses [list $failing $electrical $clock_pins]
+    return [expr {$failing + $electrical + $clock_pins}]
+}
+
+# Return a net's connections and the places of its cells
+proc net_signature {net} {
+    set items {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        lappend items "[$inst getName]/[[$term getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+    }
+    foreach term [$net getBTerms] {
+        lappend items [$term getName]
+    }
+    return [lsort $items]
+}
+
+proc signal_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Return the drive strength in a cell name (xp5 is 0.5, x1p5 is 1.5)
+proc drive_strength {name} {
+    if {![regexp {x(p?)([0-9]+)(?:p([0-9]+))?f?_ASAP7} $name -> fraction whole part]} {
+        return -1
+    }
+    if {$fraction eq "p"} {
+        return [expr {double("0.$whole")}]
+    }
+    return [expr {double("$whole.[expr {$part eq {} ? 0 : $part}]")}]
+}
+
+# Upsize the drivers of the given load pins
+# Each driver takes the next stronger cell of its function and flavour that
+# repair may use, so the netlist keeps its structure.
+proc upsize_drivers {pins} {
+    global dont_use_repair
+    set masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            lappend masters [$master getName] $master
+        }
+    }
+    set resized {}
+    foreach pin $pins {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [sta::sta_to_db_inst [$driver instance]]
+            if {[dict exists $resized [$inst getName]]} continue
+            set name [[$inst getMaster] getName]
+            if {![regexp {^([A-Za-z0-9]+?)x(?:p?[0-9]+(?:p[0-9]+)?)f?_ASAP7_75t_(\w+)$} $name -> family flavour]} continue
+            set strength [drive_strength $name]
+            set best ""
+            set best_strength 0
+            dict for {candidate master} $masters {
+                if {![string match "${family}x*_ASAP7_75t_$flavour" $candidate]} continue
+                if {![regexp "^${family}x(p?\[0-9\]+(p\[0-9\]+)?)f?_ASAP7_75t_${flavour}\$" $candidate]} continue
+                # A scan flop may take a stronger scan flop, which repair
+                # itself never uses.
+                set banned 0
+                foreach pattern [expr {$family eq "SDFH" ? {} : $dont_use_repair}] {
+                    if {[string match $pattern $candidate]} {
+                        set banned 1
+                    }
+                }
+                set candidate_strength [drive_strength $candidate]
+                if {$banned || $candidate_strength <= $strength} continue
+                if {$best eq "" || $candidate_strength < $best_strength} {
+                    set best $master
+                    set best_strength $candidate_strength
+                }
+            }
+            if {$best eq ""} {
+                puts "no stronger cell for [$inst getName] ($name)"
+                continue
+            }
+            $inst swapMaster $best
+            dict set resized [$inst getName] "$name [$best getName]"
+        }
+    }
+    return $resized
+}
+
+# Return the load pins over their slew limit at any corner
+proc slew_miss_pins {} {
+    tee -quiet -variable text {report_check_types -max_slew -violators}
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+/\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] && [sta::pin_direction $pin] eq "input"} {
+                lappend pins $pin
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# Route the changed nets again
+# Nets whose pins were added, moved or resized lose their wires. The router
+# can stop on a pin without an access point (DRT-1231) on nets next to the
+# change, and then those nets lose their wires too and the route is repeated.
+proc reroute {before} {
+    global build stem
+    set block [ord::get_db_block]
+    set changed 0
+    foreach net [signal_nets] {
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr changed
+    }
+    puts "rerouting $changed changed nets"
+    global_route -end_incremental -verbose
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {detailed_route -output_drc $stem.drc.rpt -verbose 1} problem]} {
+            return $changed
+        }
+        if {![string match *DRT-1231* $problem] && ![string match *access point* $problem]} {
+            error $problem
+        }
+        set cleared 0
+        foreach word [regexp -all -inline {[^\s'"]+} $problem] {
+            set at [string last / $word]
+            if {$at < 0} continue
+            set inst [$block findInst [string range $word 0 [expr {$at - 1}]]]
+            if {$inst eq "NULL"} continue
+            set term [$inst findITerm [string range $word [expr {$at + 1}] end]]
+            if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+            set wire [[$term getNet] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+        puts "detailed route attempt $attempt stopped on a pin without access, $cleared more nets cleared: $problem"
+        if {!$cleared} {
+            error $problem
+        }
+    }
+    error "detailed route did not finish after three attempts"
+}
+
+# Fill the rows again
+proc fill_rows {} {
+    set masters {}
+    foreach vt {R L SL} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend masters ${cell}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement -prefix FILL_ $masters
+    global_connect
+}
+
+# Open the report
+set report [open $stem.rpt w]
+puts $report "round mode | corner setup WNS, TNS, hold WNS, TNS (ps), hold endpoints | slew/cap pins, clock pins"
+set figures [dict create]
+
+# Extract before the constraints are read
+# The port budgets ask the timer for clock arrivals while the constraints
+# are read, and the timer keeps the wire models that it built then, so the
+# extracted parasitics must be in place first.
+extract r0
+set_mode func
+sta::set_analysis_type_cmd on_chip_variation
+
+# Repair in rounds
+set cells_start [llength [$block getInsts]]
+set last_misses -1
+set round 0
+set misses [measure r0]
+while {$misses > 0} {
+    incr round
+    if {$round > $max_rounds} {
+        error "$misses misses remain after $max_rounds rounds"
+    }
+    if {$last_misses >= 0 && $misses >= $last_misses} {
+        write_db $stem.failed.odb
+        error "round [expr {$round - 1}] left $misses misses, no fewer than the $last_misses before it: the repair does not converge"
+    }
+    set last_misses $misses
+
+    # Record the routed state
+    remove_fillers
+    global_route -start_incremental
+    set before [dict create]
+    foreach net [signal_nets] {
+        dict set before [$net getName] [net_signature $net]
+    }
+    set old_cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend old_cells $inst
+        }
+    }
+
+    # Resize the drivers of clock pins and signal pins over their slew limits
+    # Repair on extracted parasitics sees these nets with its own wire
+    # estimates, which fall short of the extracted load, so the drivers are
+    # resized directly.
+    set resized [upsize_drivers [concat [clock_slew_misses] [slew_miss_pins]]]
+    dict for {name change} $resized {
+        puts $report "  round $round resized $name: $change"
+    }
+
+    # Repair capacitance, fanout and hold
+    # Hold buffers are RVT, so that they add delay and little leakage.
+    set_dont_use $dont_use_repair
+    repair_design
+    set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+    foreach mode {func shift} {
+        set_mode $mode
+        repair_timing -hold -hold_margin $hold_margin -verbose
+    }
+    set_mode func
+    unset_dont_use {*_ASAP7_75t_L}
+    set_dont_use $dont_use_repair
+
+    # Legalize the new and resized cells only
+    foreach inst $old_cells {
+        if {[dict exists $resized [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $old_cells {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    puts $report [format "  round %d: %d cells now, %+d since the start, %d drivers resized" \
+        $round [llength [$block getInsts]] [expr {[llength [$block getInsts]] - $cells_start}] [dict size $resized]]
+
+    # Route, fill and extract
+    set changed [reroute $before]
+    puts $report "  round $round rerouted $changed nets"
+    fill_rows
+    write_db $stem.r$round.odb
+    extract r$round
+    set misses [measure r$round]
+}
+
+# Report the routing markers
+set markers 0
+if {[file exists $stem.drc.rpt]} {
+    set markers [regexp -all -line {^\s*violation type} [exec cat $stem.drc.rpt]]
+}
+puts $report "router markers $markers"
+puts $report [format "cells added %d" [expr {[llength [$block getInsts]] - $cells_start}]]
+close $report
+puts [exec cat $stem.rpt]
+check_supplies
+write_db $output
