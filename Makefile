@@ -18,7 +18,7 @@ FUNC_SDC = constraints/naryn_spo_func.sdc
 SHIFT_SDC = constraints/naryn_spo_shift.sdc
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
-STAGES = synth floorplan scan pdn place stitch cts groute droute eco final
+STAGES = synth floorplan scan pdn place stitch cts groute droute eco recover final
 
 INPUTS_synth = $(RTL) flow/synth.tcl $(SETTINGS)
 INPUTS_floorplan = $(BUILD)/synth.v flow/floorplan.tcl $(COMMON) $(FUNC_SDC)
@@ -30,7 +30,8 @@ INPUTS_cts = $(BUILD)/stitch.odb flow/cts.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_groute = $(BUILD)/cts.odb flow/groute.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_droute = $(BUILD)/groute.odb flow/droute.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_eco = $(BUILD)/droute.odb flow/eco.tcl $(COMMON) $(FUNC_SDC)
-INPUTS_final = $(BUILD)/eco.odb flow/final.tcl $(COMMON) $(FUNC_SDC)
+INPUTS_recover = $(BUILD)/eco.odb flow/recover.tcl $(COMMON) $(FUNC_SDC)
+INPUTS_final = $(BUILD)/recover.odb flow/final.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_check = $(BUILD)/place.odb scripts/check_floorplan.tcl $(COMMON) $(FUNC_SDC)
 
 .PHONY: all $(STAGES) check early signoff ci ci-sources clean FORCE
@@ -49,6 +50,7 @@ cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 droute: $(BUILD)/droute.odb
 eco: $(BUILD)/eco.odb
+recover: $(BUILD)/recover.odb
 final: $(BUILD)/final.odb
 check: $(BUILD)/check.ok
 
@@ -74,7 +76,8 @@ $(BUILD)/cts.md5: | $(BUILD)/stitch.odb
 $(BUILD)/groute.md5: | $(BUILD)/cts.odb
 $(BUILD)/droute.md5: | $(BUILD)/groute.odb
 $(BUILD)/eco.md5: | $(BUILD)/droute.odb
-$(BUILD)/final.md5: | $(BUILD)/eco.odb
+$(BUILD)/recover.md5: | $(BUILD)/eco.odb
+$(BUILD)/final.md5: | $(BUILD)/recover.odb
 $(BUILD)/check.md5: | $(BUILD)/place.odb
 
 $(BUILD)/synth.v: $(BUILD)/synth.md5
@@ -107,6 +110,9 @@ $(BUILD)/droute.odb: $(BUILD)/droute.md5
 # The ECO routes at the routing thread count, so that it repeats exactly
 $(BUILD)/eco.odb: $(BUILD)/eco.md5
 	$(call timed,THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/eco.log flow/eco.tcl,eco)
+
+$(BUILD)/recover.odb: $(BUILD)/recover.md5
+	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/recover.log flow/recover.tcl,recover)
 
 $(BUILD)/final.odb: $(BUILD)/final.md5
 	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/final.log flow/final.tcl,final)
@@ -173,7 +179,7 @@ OWN_SYNTH ?= $(BUILD)/synth.v
 OWN_SPEF ?= $(wildcard $(BUILD)/final.spef)
 OWN_THREADS ?= 4
 OWN_LEF ?= $(BUILD)/views/naryn_spo.lef
-OWN_CHECKS = scan-flush reset-sim vt-mix utilization clock-report abstract
+OWN_CHECKS = scan-flush reset-sim vt-mix leakage utilization clock-report abstract
 OWN_CASES = $(BUILD)/own/cases
 RUN_OWN = $(OPENROAD) -exit -no_init
 OWN_QUIET = '^\[INFO\|^OpenROAD \|^Features\|licensed\|STA-1111\|STA-1140'
@@ -211,6 +217,11 @@ clock-report:
 abstract:
 	scripts/check_lef.py $(OWN_LEF)
 
+leakage:
+	@mkdir -p $(BUILD)
+	@ODB=$(OWN_ODB) THREADS=1 $(RUN_OWN) -threads 1 -log $(BUILD)/leakage.log scripts/leakage.tcl > /dev/null; \
+	status=$$?; grep -v $(OWN_QUIET) $(BUILD)/leakage.log; exit $$status
+
 # Run every own check, one after the other, and fail if any failed
 own-checks:
 	@failed=""; \
@@ -240,17 +251,20 @@ BAD_ODB = BUILD=$(OWN_CASES) ODB=$(OWN_CASES)/tiny.odb THREADS=1
 BAD_VT_MIX = $(BAD_ODB) $(RUN_OWN) -threads 1 scripts/vt_mix.tcl
 BAD_UTILIZATION = $(BAD_ODB) START_ODB=$(OWN_CASES)/tiny.odb $(RUN_OWN) -threads 1 scripts/utilization.tcl
 BAD_CLOCK_REPORT = $(BAD_ODB) SPEF= $(RUN_OWN) -threads 1 scripts/clock_report.tcl
+BAD_LEAKAGE = BUILD=$(OWN_CASES) ODB=$(OWN_CASES)/stray_cell.odb THREADS=1 $(RUN_OWN) -threads 1 scripts/leakage.tcl
 BAD_ABSTRACT = scripts/check_lef.py tests/cases/abstract_bad.lef
 BAD_FLOORPLAN = $(BAD_ODB) $(RUN_OWN) -threads 1 scripts/check_floorplan.tcl
 
 own-checks-bad:
 	@mkdir -p $(OWN_CASES)
 	ODB=$(OWN_CASES)/tiny.odb THREADS=1 $(RUN_OWN) -threads 1 tests/cases/tiny_odb.tcl > $(OWN_CASES)/tiny_odb.log
+	ODB=$(OWN_CASES)/tiny.odb STRAY_ODB=$(OWN_CASES)/stray_cell.odb $(RUN_OWN) -threads 1 tests/cases/stray_cell_odb.tcl > $(OWN_CASES)/stray_cell_odb.log
 	$(call expect_miss,scan-flush,chain +5 .*first miss,$(BAD_SCAN_FLUSH))
 	$(call expect_miss,reset-sim,dec_valid is x,$(BAD_RESET_SIM))
 	$(call expect_miss,vt-mix,FAIL vt_mix SLVT,$(BAD_VT_MIX))
 	$(call expect_miss,utilization,FAIL utilization core,$(BAD_UTILIZATION))
 	$(call expect_miss,clock-report,FAIL clock_report aclk reaches no register,$(BAD_CLOCK_REPORT))
+	$(call expect_miss,leakage,FAIL leakage 1 cells of no known flavour,$(BAD_LEAKAGE))
 	$(call expect_miss,abstract,FAIL check_lef reserved M7 track at 0.4 um is covered,$(BAD_ABSTRACT))
 	$(call expect_miss,check-floorplan,FAIL die 12.000 x 12.000 um,$(BAD_FLOORPLAN))
 	@echo "every own check failed on its bad input"

@@ -89,15 +89,14 @@ set max_rounds 3
 
 # Extract the parasitics and read them at every corner
 # The kit's extraction rules hold one process corner, as in sign-off.
-proc extract {tag} {
+proc extract {} {
     global platform stem corners
     define_process_corner -ext_model_index 0 typical
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $stem.$tag.spef
+    write_spef $stem.spef
     foreach corner $corners {
-        read_spef -corner $corner $stem.$tag.spef
+        read_spef -corner $corner $stem.spef
     }
-    file delete $stem.$tag.spef
 }
 
 # Return setup or hold WNS, TNS and failing endpoints of one corner in ps
@@ -352,11 +351,12 @@ set report [open $stem.rpt w]
 puts $report "round mode | corner setup WNS, TNS, hold WNS, TNS (ps), hold endpoints | slew/cap pins, clock pins"
 set figures [dict create]
 
-# Extract before the constraints are read
+# Save the routed block and extract it
 # The port budgets ask the timer for clock arrivals while the constraints
 # are read, and the timer keeps the wire models that it built then, so the
 # extracted parasitics must be in place first.
-extract r0
+write_db $stem.r0.odb
+extract
 set_mode func
 sta::set_analysis_type_cmd on_chip_variation
 
@@ -429,8 +429,9 @@ while {$misses > 0} {
     set changed [reroute $before]
     puts $report "  round $round rerouted $changed nets"
     fill_rows
+    check_supplies
     write_db $stem.r$round.odb
-    extract r$round
+    extract
     set misses [measure r$round]
 }
 
@@ -443,5 +444,9 @@ puts $report "router markers $markers"
 puts $report [format "cells added %d" [expr {[llength [$block getInsts]] - $cells_start}]]
 close $report
 puts [exec cat $stem.rpt]
-check_supplies
-write_db $output
+
+# Keep the database as routed
+# Extraction drops the router's patches from the database in memory, so the
+# stage hands on the copy written before the last extraction, with the
+# parasitics of that extraction.
+file copy -force $stem.r$round.odb $output
