@@ -85,10 +85,20 @@ after detailed routing. The area is the die.
      - 0
      - 0
      - 284.6 x 179.6
+   * - trial-8
+     - ``c88d787`` to routing, ``7092aa4`` after it
+     - ECO round 0 (detailed route, extracted)
+     - +13.7
+     - 0
+     - -3.1 (FF -5.9)
+     - 0
+     - 0 router markers
+     - 284.6 x 179.6
 
 Records
 -------
 
+* Closure on the frozen outline (trial-8): ``closure.rst``.
 * Trial netlist: first synthesis, the ``ENGINES`` decision and placed timing
   (trial-1 to trial-3).
 * First scan stitch, clock trees and global route (trial-4 and trial-5).
