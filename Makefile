@@ -147,11 +147,12 @@ early: $(BUILD)/place.odb
 # Whole sign-off
 # The flow runs to GDS and the hand-off views, the IR feed points are written
 # from the final grid, and then the sign-off tool and the own scripts run.
-# Both count, and the own scripts run even when the tool fails.
+# Both count, and the own scripts run even when the tool fails. The run
+# writes its figures to runs/signoff.csv.
 signoff: $(BUILD)/final.gds $(BUILD)/views/naryn_spo.lef
 	FEED_ODB=$(BUILD)/final.odb $(RUN_OPENROAD) -log $(BUILD)/feed_points.log scripts/feed_points.tcl
 	@status=0; \
-	$(SIGNOFF) run signoff/naryn_spo.toml || status=$$?; \
+	$(SIGNOFF) run signoff/naryn_spo.toml --record || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
