@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
+set flow_dir [file dirname [file normalize [info script]]]
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/droute.odb"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build/eco.odb"}]
 set stem [file rootname $output]
@@ -87,13 +88,21 @@ set hold_margin 5
 set clock_slew_limit 55
 set max_rounds 3
 
-# Extract the parasitics and read them at every corner
-# The kit's extraction rules hold one process corner, as in sign-off.
-proc extract {} {
-    global platform stem corners
-    define_process_corner -ext_model_index 0 typical
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $stem.spef
+# Extract a saved round and read its parasitics at every corner
+# Extraction drops the router's patches from the database that it reads, and
+# the detailed router then finds those nets broken. So each round is saved
+# and extracted in a session of its own, and this session keeps its wires.
+proc extract {odb} {
+    global stem corners threads flow_dir
+    set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+    set ::env(EXTRACT_ODB) $odb
+    set ::env(EXTRACT_SPEF) $stem.spef
+    file delete -force $stem.spef
+    exec $openroad -exit -no_init -threads $threads -log $stem.extract.log \
+        $flow_dir/extract.tcl >@ stdout 2>@ stderr
+    if {![file exists $stem.spef] || ![file size $stem.spef]} {
+        error "extraction of $odb wrote no parasitics"
+    }
     foreach corner $corners {
         read_spef -corner $corner $stem.spef
     }
@@ -356,7 +365,7 @@ set figures [dict create]
 # are read, and the timer keeps the wire models that it built then, so the
 # extracted parasitics must be in place first.
 write_db $stem.r0.odb
-extract
+extract $stem.r0.odb
 set_mode func
 sta::set_analysis_type_cmd on_chip_variation
 
@@ -431,7 +440,7 @@ while {$misses > 0} {
     fill_rows
     check_supplies
     write_db $stem.r$round.odb
-    extract
+    extract $stem.r$round.odb
     set misses [measure r$round]
 }
 
@@ -445,8 +454,6 @@ puts $report [format "cells added %d" [expr {[llength [$block getInsts]] - $cell
 close $report
 puts [exec cat $stem.rpt]
 
-# Keep the database as routed
-# Extraction drops the router's patches from the database in memory, so the
-# stage hands on the copy written before the last extraction, with the
-# parasitics of that extraction.
-file copy -force $stem.r$round.odb $output
+# Write the repaired database
+check_supplies
+write_db $output
