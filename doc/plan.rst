@@ -537,7 +537,7 @@ those feed points. The drop in the chip grid above them is the chip's
 budget.
 
 The supply wires stand every 42 M7 tracks (2.688 um) for each rail, which
-gives 106 wires a rail and 848 feed points. The first grid had them every
+gives 105 wires a rail and 840 feed points. The first grid had them every
 84 tracks, and its drop was 1.99% on VDD (trial-7). The drop map of that run
 put the loss in the M7 wires themselves. A 32 nm wire has 12.5 ohm/um, and
 each wire carried the current of a strip 5.4 um wide for up to 10.8 um from
