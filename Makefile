@@ -185,7 +185,7 @@ OWN_CASES = $(BUILD)/own/cases
 RUN_OWN = $(OPENROAD) -exit -no_init
 OWN_QUIET = '^\[INFO\|^OpenROAD \|^Features\|licensed\|STA-1111\|STA-1140'
 
-.PHONY: $(OWN_CHECKS) own-checks own-checks-bad
+.PHONY: $(OWN_CHECKS) own-checks own-checks-bad formal-mutants
 
 scan-flush:
 	@mkdir -p $(BUILD)
@@ -222,6 +222,11 @@ leakage:
 	@mkdir -p $(BUILD)
 	@ODB=$(OWN_ODB) THREADS=1 $(RUN_OWN) -threads 1 -log $(BUILD)/leakage.log scripts/leakage.tcl > /dev/null; \
 	status=$$?; grep -v $(OWN_QUIET) $(BUILD)/leakage.log; exit $$status
+
+# Equivalence proofs of surviving mutants, each harness first seen to find a
+# caught mutant (about 12 minutes on one core)
+formal-mutants:
+	BUILD=$(BUILD) tb/formal/prove_mutants.sh length_record_clear length_record_cu5 traceback_busy traceback_phase odd_load_tick
 
 # Run every own check, one after the other, and fail if any failed
 own-checks:

@@ -87,70 +87,162 @@ their conditional operators out of the count.
 Mutants
 -------
 
-The sign-off command's mutant check passes at commit ``0e0d3e1``. The runs
-catch 26 of the 30 mutants drawn over all modules (the bar is 26) and 19 of
-the 20 drawn in control logic (the bar is 14). One more mutant, ``s0_read``
-stuck at 1 in the survivor store, adds only reads that no output uses. The
-tool set it aside under its rule for RAM pins and drew another in its place.
+The sign-off command's mutant check draws 30 mutants over all modules (the
+bar is 26 caught) and 20 more in control logic (the bar is 14). It runs the
+bench on a flattened netlist of each mutant, in which only the ports, the
+clock gate cells and the SRAM macros keep their names. A bench check can
+therefore see a mutant only at the ports or at the pins of a macro model,
+and the bench may not reach inside ``dut`` in any case. White-box assertions
+on internal RTL signals cannot run there.
 
-Five mutants survive, the same five as at commit ``a1e6bcb``. For each, the
-table below follows the changed signal through the RTL to the point where it
-stops mattering, and no output changes, so no test was added. The sign-off
-tool did not finish a proof for any of them, and no other formal tool was
-run. Note that the draw over all modules has no margin left, so one more
-survivor there fails the check.
+.. list-table::
+   :header-rows: 1
 
-To show that the runs do reach each survivor, a monitor was bound to the
-unchanged RTL in a separate build, and the eleven runs were repeated with it.
-The counts in the table are totals over the eleven runs.
+   * - run of the mutant check
+     - over all modules
+     - in control logic
+     - bench check
+     - mutant check
+   * - commit ``cb165a8``, before the SRAM pin check
+     - 26 of 30
+     - 19 of 20
+     - 208 s
+     - 818 s
+   * - commit ``cb165a8`` with the SRAM pin check
+     - 27 of 30
+     - 19 of 20
+     - 254 s
+     - 820 s
+
+Both runs used two cores on a machine shared with a detailed route, so the
+times vary with its load. The eleven bench runs take about one second
+together, and the rest of the bench check is the Verilator build. In both
+runs one more mutant, ``s0_read`` stuck at 1 in the survivor store, adds only
+reads that no output uses, and the tool set it aside under its rule for RAM
+pins and drew another in its place.
+
+SRAM pin check
+~~~~~~~~~~~~~~
+
+Each SRAM macro model (``tb/macros``) fails the run with ``$error`` when one
+of its pins (``ce_in``, ``we_in``, ``addr_in``, ``wd_in``) changes while its
+``clk`` is low. Every macro pin is driven by a register on the rising edge of
+``clk``, so with zero delays it changes only while ``clk`` is high. The check
+holds in all eleven runs on the unchanged RTL, and it also runs in the gate
+simulations, which use the same models.
+
+Survivors
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - reached in the runs
-     - why no output changes
+     - outcome
    * - clock of candidate SRAM C0 inverted
-     - in every cycle
-     - The macro then samples the same flop outputs at the falling edge that
-       it would sample at the next rising edge, so every write and read takes
-       place in the same order, half a cycle early. ``rd_out`` changes only
-       on a read, and C0 sees at most one read in three cycles, so the read
-       register still captures the same word two edges after the request.
-       Only timing analysis sees this mutant.
-   * - ``loop_active`` stuck at 1 in ``slot_active`` of engine 2
-     - 417 idle cycles with the loop clock running, none of them in an odd
-       slot or at a last position
-     - While the loop is idle, ``loop_phase`` is 0 and ``loop_position`` is
-       0 or the group's length, a multiple of 8. The extra slot is therefore
-       even and never a CU's last position, so it makes no decision strobe,
-       no final and no group end. The first slot of the next group restarts
-       the minimum, the wrap count and the continue flags. The loop clock
-       gate stays open, which costs power only.
-   * - ``fill_cu == 0`` stuck at 1 for the CU 15 entry of bank 1 in the
+     - Caught by the SRAM pin check in the ``axi`` run, which is the first.
+       The macro samples at the falling edge, so its pins change while its
+       clock is low.
+   * - ``fill_cu == 4'd0`` stuck at 1 for the CU 15 entry of bank 1 in the
        candidate buffer's length records
-     - 817 extra clears, none of a non-zero entry
-     - The entry is then also cleared at the ends of CUs 1 to 14. The end of
-       CU 0 has already cleared it in every group, and the end of CU 15
-       writes it after all of them, so the register never takes a different
-       value.
-   * - ``fetch_beat[0]`` stuck at 0 in ``odd_load_next`` of engine 3
-     - 8 extra beat loads, in the ``random`` and ``ties`` runs
-     - When CU 7 has an odd beat count ``n`` and a shorter length than the
-       group's longest CU, engine 3 also loads beat ``n`` into its odd beat
-       buffer. Position ``L-1`` has left the buffer before that beat arrives,
-       as for every other beat, so the cost and the final state do not
-       change. Only positions at or beyond ``L`` see the extra beat, and the
-       traceback does not follow their decisions and sends 0 for them.
+     - Proved equivalent (``length_record_clear`` below). The entry is then
+       also cleared at the ends of CUs 1 to 14, but the end of CU 0 has
+       already cleared it, so the register never takes another value.
    * - ``group_end`` stuck at 1 in the traceback's ``busy``
-     - 24,997 busy cycles, none without ``traceback_active``
-     - ``busy`` is then high for one cycle only, after the start. The group
-       control's own ``traceback_active`` flag rises one cycle before
-       ``busy`` and falls one cycle after it, so it alone holds the next
-       traceback start.
+     - Proved equivalent (``traceback_busy`` below). ``busy`` is then high
+       for one cycle after the start only. The group control's own
+       ``traceback_active`` flag rises one cycle before ``busy`` and falls one
+       cycle after it, so it alone holds the next traceback start.
+   * - ``loop_active`` stuck at 1 in ``slot_active`` of engine 2
+     - Still surviving. The loop clock gate of an idle engine 2 stays open
+       and its loop registers take values that the first slot of the next
+       group discards. The gate's enable is the only place where the change
+       can be seen, and no bench check can reach it. The proof
+       ``slot_active_idle`` below was undecided after 900 s.
+   * - ``fetch_beat[0]`` stuck at 0 in ``odd_load_next`` of engine 3
+     - Still surviving, with no proof tried. When CU 7 has an odd beat count
+       ``n`` and is shorter than the group's longest CU, engine 3 also loads
+       beat ``n`` into its odd beat buffer. This changes the odd decisions
+       at positions at or beyond the CU's length, which the specification
+       leaves open, and the traceback does not follow them and sends 0 for
+       those positions. A proof would have to carry the decisions through
+       the survivor SRAMs, because the engine's own outputs do change.
+
+The draw over all modules now has one mutant of margin.
 
 To repeat the run of a mutant, you run the ``.cmd`` file beside its log in
 the mutant report.
+
+Equivalence proofs
+~~~~~~~~~~~~~~~~~~
+
+``tb/formal/prove_mutants.sh`` proves with Yosys and ABC that a mutant
+changes no output of a part of the block, and shows that the same harness
+finds a difference for a mutant that the bench catches. You run it from the
+project's root, optionally with the names of the cases to run::
+
+   BUILD=/path/to/build tb/formal/prove_mutants.sh [NAME ...]
+
+Its results go to ``$BUILD/formal``, one folder per case, and it exits with
+an error unless every case gives its expected verdict. ``PROOF_SECONDS``
+sets the time limit of each proof (900 s by default).
+
+For each case the script copies the harness's RTL, applies the mutant to one
+copy by a text replacement, and builds a miter of the two copies with all
+inputs free and every register starting from 0, as the sign-off command's
+own proof does. A difference is sought first, over 200 cycles or for one
+minute, and the outputs are then proved equal by signal correspondence and property directed
+reachability. Two steps keep the problem small:
+
+* Each clock gate becomes an enable on its registers. Every gate enable is
+  a register on ``clk``, so a gated register takes its input at exactly the
+  rising edges at which the enable or ``scan_en`` is high.
+* The candidate SRAMs are cut out. Their read data are shared inputs of the
+  two copies, and their pins are compared like outputs.
+
+The traceback harness (``tb/formal/spo_trace_pair.sv``) joins the group
+control and the traceback as in the block. It states a lemma, that
+``busy`` is never high without ``traceback_active``. The lemma is proved on
+each copy on its own, and is then assumed while the outputs are compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - harness
+     - mutant
+     - verdict
+   * - ``slot_active_idle``
+     - engine 2
+     - survivor, ``loop_active`` stuck at 1 in ``slot_active``
+     - undecided after 900 s (a miss)
+   * - ``odd_load_tick``
+     - engine 3
+     - caught, ``fetch_active && fetch_tick == 5'd2`` stuck at 1 in
+       ``odd_load_next``
+     - differs in cycle 12
+   * - ``length_record_clear``
+     - candidate buffer
+     - survivor, the CU 15 clear of bank 1
+     - proved, 0.1 s after the sweep
+   * - ``length_record_cu5``
+     - candidate buffer
+     - caught, ``fill_cu[3]`` stuck at 0 in the CU 5 clear of bank 0
+     - differs in cycle 12
+   * - ``traceback_busy``
+     - group control and traceback
+     - survivor, ``group_end`` stuck at 1 in ``busy``
+     - lemma proved in 440 to 520 s, then proved
+   * - ``traceback_phase``
+     - group control and traceback
+     - caught, ``phase[0]`` inverted in ``phase + 1``
+     - differs in cycle 11
+
+A proved mutant still counts as a survivor in the sign-off command, whose
+own proof gives up after about a minute. The replacements are a reading of
+the changes that the sign-off command reports, checked against its mutated
+netlist for the two length-record cases. A harness with free inputs is a
+wider setting than the block, so a proof there holds in the block too.
 
 Own sign-off scripts
 --------------------

@@ -25,4 +25,20 @@ module fakeram_256x128 (
         end
     end
 
+    // Check that the pins hold while clk is low
+    // Every pin comes from a register on the rising edge of clk, so with zero
+    // delays it changes only while clk is high. A change while clk is low is
+    // a launch from the other edge.
+    logic clock_seen = 1'b0;
+
+    always @(posedge clk) begin
+        clock_seen <= 1'b1;
+    end
+
+    always @(addr_in or we_in or wd_in or ce_in) begin
+        if (clock_seen && clk === 1'b0) begin
+            $error("pins changed while clk was low (ce %b we %b address %h)", ce_in, we_in, addr_in);
+        end
+    end
+
 endmodule
