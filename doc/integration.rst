@@ -1,9 +1,41 @@
 Naryn-SPO integration notes
 ===========================
 
-These notes give what the chip top must provide around ``naryn_spo`` and
-what the block assumes of it. The ports and registers are in the Naryn-SPO
-interface specification.
+These notes give what the chip top needs to place, power, clock and time
+``naryn_spo``, and what the block assumes of the top. The ports and
+registers are in the Naryn-SPO interface specification. The clock, power and IR figures come from the trial-8 routed block before
+its timing ECO and leakage recovery (``runs/closure.rst``), so they will move
+slightly with the closing run.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 284.634 x 179.55 um with its origin at the
+south-west corner. Every signal pin is a 24 nm wide pin on a routing track at
+the die edge, 84 nm deep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - ``cand_valid``, ``cand_ready``, ``cand_cu_last``,
+       ``cand_group_last``, ``cand_data[255:0]`` (260)
+   * - east
+     - M4
+     - ``dec_valid``, ``dec_ready``, ``dec_last``, ``dec_data[63:0]`` (67)
+   * - south
+     - M5
+     - ``s_axi_*`` (115), ``clk``, ``aclk``, ``rst_n``, ``aresetn``,
+       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]`` (149)
+
+The west and east pins sit below the macro row, which fills the north part
+of the block. The north edge has no pins. The LEF abstract gives the pins,
+the supply pins on M7 and obstructions on M1 to M7 that leave the chip top's
+M7 tracks free (see Routing and supplies).
 
 Clocks
 ------
@@ -16,6 +48,39 @@ block's constraints add these 15 ps to the setup and hold uncertainty of
 every path between the clocks, so a larger skew is not covered by its
 sign-off and can fail hold on the counter and commit paths, which nothing
 outside the block can repair.
+
+The ``aclk`` port drives a chain of nine ``BUFx4`` buffers ahead of its tree,
+so that both trees reach the crossing registers at about the same time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion min / mean / max (ps)
+     - sinks
+   * - ``clk``
+     - SS
+     - 408.0 / 460.1 / 509.7
+     - 16,146
+   * - ``clk``
+     - FF
+     - 209.3 / 245.7 / 278.2
+     - 16,146
+   * - ``aclk``
+     - SS
+     - 468.6 / 471.4 / 475.1
+     - 376
+   * - ``aclk``
+     - FF
+     - 248.8 / 251.1 / 253.9
+     - 376
+
+At the crossing registers the mean ``clk`` insertion is 14.3 ps below the
+mean ``aclk`` insertion at SS and 4.2 ps below it at FF, against a limit of
+30 ps. The
+top's clock tree should balance the two ports to the block's mean
+insertion, since the Liberty models carry these latencies.
 
 Resets
 ------
@@ -64,18 +129,72 @@ Port budgets
 Budgets count from the mean clock arrival at the block's registers. Inputs
 are assumed to be driven by ``BUFx2_ASAP7_75t_R`` and outputs to see 4 fF.
 
+The Liberty models (SS and FF) are written from constraints without port
+drivers or loads, one corner a session. Their input setup and hold, clock
+to output and clock latency agree with the block's own timing under the
+same conditions to within 2 ps, and the views stage writes that comparison
+next to the models. The models carry no on-chip variation derate, so they
+read 24 to 65 ps better at SS and 14 to 34 ps better at FF than the block's
+derated timing at its pins. Add that margin at the top. Each output has one
+clock-to-output arc, taken from its longest path, so the shortest path of an
+output is 8 to 28 ps longer in the model than in the block, which is
+optimistic for hold at the top.
+
 Routing and supplies
 --------------------
 
 The block routes signals on M1 to M7 and leaves every third M7 track free
-over its whole area for the top's frame-store buses. M8 and M9 belong to the
-chip grid. The block's supply pins are single 32 nm M7 wires on the other
-tracks. Connect them from the chip grid's M8 straps, whose crossings with
-these wires are the feed points of the block's IR analysis. That analysis
-assumes east-west M8 straps at a pitch of 21.6 um, VDD from 5.4 um and VSS
-from 16.2 um above the block's south edge. A sparser chip grid leaves longer
-M7 runs between feeds and a larger drop inside the block.
+over its whole area for the top's frame-store buses. The top may route any
+net on those tracks, at the minimum M7 width. M8 and M9 belong to the chip
+grid.
+
+The block's supply pins are single 32 nm M7 wires on the other tracks, one
+VDD and one VSS wire every 2.688 um (105 a rail). Connect them from the chip
+grid's M8 straps, whose crossings with these wires are the feed points of
+the block's IR analysis. That analysis assumes east-west M8 straps at a
+pitch of 21.6 um, VDD from 5.4 um and VSS from 16.2 um above the block's
+south edge (840 feed points a rail). A sparser chip grid leaves longer M7
+runs between feeds and a larger drop inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - workload power at TT
+     - 74.6 mW (estimate)
+   * - static IR drop inside the block, VDD
+     - 1.32% (9.2 mV)
+   * - static IR drop inside the block, VSS
+     - 1.10% (7.7 mV)
+   * - leakage at TT (0.7 V, 25 C)
+     - 1,073 uW before recovery, of which 1,031 uW in the SRAMs
 
 The block's static IR limit of 2% per rail is measured from those feed
 points. The drop in the chip grid above them is the chip's budget, so plan
 the chip grid so that both together stay within the chip's own limit.
+
+Scan
+----
+
+Scan is full. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``,
+with 1,031 or 1,032 flops each (16,521 in all), stitched by placement. The
+``aclk`` flops close chain 15 behind one lockup latch. ``scan_out`` is
+undefined in functional mode. During shift, ``scan_en`` is held at 1, both
+clocks run at 100 MHz from the tester, and every clock gate is open. The
+shift mode's constraints are among the views.
+
+Estimates and what was not checked
+----------------------------------
+
+* The SRAMs have typical views only, which the constraints derate by 10%
+  at every corner, and their power in the IR analysis is the figure of the
+  specification. Every timing figure through an SRAM, the power and the IR
+  drop are therefore estimates.
+* There is no scan capture mode in the constraints. Capture runs at the
+  shift clocks of the tester and was not timed, nor was at-speed test.
+* The LEF abstract has not been through a chip-level router or grid
+  generator.
+* Flat timing of the block inside the chip top was not run. Hold inside a
+  block read a few ps worse at a top than alone, which the block's 5 ps
+  hold margin at the ECO is meant to cover.

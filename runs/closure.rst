@@ -114,6 +114,50 @@ Trial-8 so far
 Global route had no overflow (12.6% of the resources used). Detailed
 routing took 6,890 s at 12 threads and left no marker.
 
+Grid and IR on trial-8
+----------------------
+
+The sign-off command's design, bench, gatesim, power and IR checks were run
+on a final database made from trial-8's detailed route alone (no ECO, no
+recovery), with the 840 feed points a rail of the new grid::
+
+    PASS  gatesim      22 of 22 items passed, 338 s
+    PASS  power        4 of 4 items passed, 500 s
+    VDD  Total power 7.46e-02 W  Worstcase IR drop 9.23e-03 V  Percentage drop 1.32 %
+    VSS  Worstcase IR drop 7.68e-03 V  Percentage drop 1.10 %
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - M7 supply pitch
+     - feed points a rail
+     - workload power
+     - IR VDD
+     - IR VSS
+   * - trial-7
+     - 84 tracks (5.376 um)
+     - 424
+     - 74.5 mW
+     - 1.99% (13.9 mV)
+     - 1.68%
+   * - trial-8, before the ECO
+     - 42 tracks (2.688 um)
+     - 840
+     - 74.6 mW
+     - 1.32% (9.2 mV)
+     - 1.10% (7.7 mV)
+
+The drop fell by a third, which leaves 0.68 point of margin on VDD for the
+cells that closure adds. The figures are estimates, since the SRAMs' power is
+what Liberty and the specification give. That run used a configuration that
+differs from ``signoff/naryn_spo.toml`` only in its file paths.
+
+Own checks on the same database: clock report (``clk`` mean insertion 460.1
+ps at SS and 245.7 ps at FF, ``aclk`` 471.4 and 251.1, crossings 14.3 and 4.2
+ps apart, limit 30 ps) and leakage at TT (1,073.3 uW, standard cells 42.1
+uW, SRAMs 1,031.2 uW).
+
 Findings of the review
 ----------------------
 
@@ -125,9 +169,20 @@ Findings of the review
    the ECO rounds of trial-8.
 3. Slew on the routed database: the ECO's driver resizing.
 4. Clock pin slew: the ECO's leaf buffer resizing.
-5. Grid: the M7 pitch change. Its drop is measured by the closing
-   sign-off run.
-6. CI time: CI on a clean clone of ``7092aa4``.
+5. Grid: the M7 pitch change, measured at 1.32% on VDD and 1.10% on VSS on
+   trial-8 before the ECO (above).
+6. CI time: CI on a clean clone of ``7092aa4`` passed in 1,189 s (19.8
+   minutes) while the ECO ran beside it at 12 threads, against 875 s on an
+   idle machine for ``cb165a8``. No check was dropped.
 
-Not yet run at this record: the closing whole sign-off run of trial-8, and
-with it the IR figure of the new grid.
+The first ECO round of trial-8 crashed in detailed routing: its first pass
+reported 2,576,915 markers, and the router then stopped with
+``checkConnectivity break, net cand_data[178]`` and a segmentation fault.
+Extraction inside the ECO session had dropped the router's patches from the
+database in memory, so every net looked broken. The ECO now extracts each
+saved round in a session of its own (commit ``fbb972c``), and the rerun's
+route of the 131 hold buffers and five resized drivers went from 573 markers
+to none.
+
+Not run at this record: the rest of that ECO round, the recovery stage, and
+the closing whole sign-off run. The block is not signed off.
