@@ -181,7 +181,7 @@ reported 2,576,915 markers, and the router then stopped with
 Extraction inside the ECO session had dropped the router's patches from the
 database in memory, so every net looked broken. The ECO now extracts each
 saved round in a session of its own (commit ``fbb972c``), and the rerun's
-route of the 131 hold buffers and five resized drivers went from 573 markers
+route of the 131 hold buffers and the resized drivers went from 573 markers
 to none.
 
 Not run at this record: the rest of that ECO round, the recovery stage, and
