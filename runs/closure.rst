@@ -104,11 +104,11 @@ Trial-8 so far
      - 3 / 10 / 33
      - 13, 13
      - -
-   * - ECO round 1
-     - see the closing run
-     - 
-     - 
-     - 
+   * - ECO round 1, extracted
+     - +13.7
+     - +7.6 / +7.8 / +4.5
+     - 0 / 0 / 0
+     - 1, 4
      - 131 hold buffers
 
 Global route had no overflow (12.6% of the resources used). Detailed
@@ -184,5 +184,15 @@ saved round in a session of its own (commit ``fbb972c``), and the rerun's
 route of the 131 hold buffers and the resized drivers went from 573 markers
 to none.
 
-Not run at this record: the rest of that ECO round, the recovery stage, and
-the closing whole sign-off run. The block is not signed off.
+After that round the ECO's own timing, with the parasitics extracted from
+the rerouted block and each mode's constraints, met hold at every corner in
+both modes and kept setup at SS::
+
+    r1   func  | ss   13.7     0.0    7.6      0.0    0 | tt  123.1     0.0    7.8      0.0    0 | ff  176.3     0.0    4.5      0.0    0 |    1    4
+    r1   shift | ss      -       -    7.6      0.0    0 | tt      -       -    7.8      0.0    0 | ff      -       -    4.5      0.0    0
+
+One signal pin was still over its slew limit and four clock pins over the
+ECO's own 55 ps target at TT (sign-off's limit is 60 ps), so the stage went
+on to a second round. That round, the recovery stage and the closing whole
+sign-off run had not finished when this record was written. The block is
+not signed off.

@@ -86,11 +86,11 @@ after detailed routing. The area is the die.
      - 0
      - 284.6 x 179.6
    * - trial-8
-     - ``c88d787`` to routing, ``7092aa4`` after it
-     - ECO round 0 (detailed route, extracted)
+     - ``c88d787`` to routing, ``fbb972c`` after it
+     - ECO round 1 (rerouted, extracted; before the ECO -3.1, FF -5.9)
      - +13.7
      - 0
-     - -3.1 (FF -5.9)
+     - +7.6 (FF +4.5)
      - 0
      - 0 router markers
      - 284.6 x 179.6
