@@ -191,6 +191,12 @@ both modes and kept setup at SS::
     r1   func  | ss   13.7     0.0    7.6      0.0    0 | tt  123.1     0.0    7.8      0.0    0 | ff  176.3     0.0    4.5      0.0    0 |    1    4
     r1   shift | ss      -       -    7.6      0.0    0 | tt      -       -    7.8      0.0    0 | ff      -       -    4.5      0.0    0
 
+The round resized four drivers (two loop-clock leaf buffers from ``BUFx8``
+to ``BUFx10``, one placement buffer and one scan flop, ``SDFHx1`` to
+``SDFHx2``). Its report line of cells added since the start reads -127,924,
+because the count at the start includes the fill cells that the round
+removes; the figure is wrong and the count needs to leave fill out.
+
 One signal pin was still over its slew limit and four clock pins over the
 ECO's own 55 ps target at TT (sign-off's limit is 60 ps), so the stage went
 on to a second round. That round, the recovery stage and the closing whole
