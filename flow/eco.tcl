@@ -7,6 +7,66 @@ set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/dr
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build/eco.odb"}]
 set stem [file rootname $output]
 
+# Targets
+# Hold keeps a small margin for the rerouted nets and their neighbours. The
+# clock pins keep 5 ps under the 60 ps limit at the typical corner, where
+# sign-off judges them.
+set hold_margin 5
+set clock_slew_limit 55
+set max_rounds 3
+
+# Run the states in sessions of their own
+# State k reads round k's database and parasitics, measures them and, while
+# misses remain, repairs them into round k+1. A second round in the session
+# of the first stopped in repair_design (RSZ-0074, a global route that
+# reached one of two pins), since the incremental global route of the first
+# round no longer matched the routed nets; a fresh session estimates new
+# nets as the first round does. The states report through $stem.status.
+if {![info exists ::env(ECO_STATE)]} {
+    set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+    file delete -force $stem.rpt $output [file rootname $output].spef
+    set misses_of [dict create]
+    set last -1
+    set best -1
+    for {set state 0} {1} {incr state} {
+        set ::env(ECO_STATE) $state
+        set ::env(ECO_LAST_MISSES) $last
+        file delete -force $stem.status
+        exec $openroad -exit -no_init -threads $threads -log $stem.s$state.log \
+            [info script] >@ stdout 2>@ stderr
+        if {![file exists $stem.status]} {
+            error "ECO state $state wrote no status"
+        }
+        set channel [open $stem.status r]
+        set status [string trim [read $channel]]
+        close $channel
+        if {![regexp {^misses ([0-9]+) (.+)$} $status -> misses action]} {
+            error "ECO state $state wrote an unreadable status: $status"
+        }
+        dict set misses_of $state $misses
+        if {$best < 0 || $misses < [dict get $misses_of $best]} {
+            set best $state
+        }
+        if {$action ne "repaired"} break
+        set last $misses
+    }
+
+    # Hand on the state with the fewest misses
+    file copy -force $stem.r$best.odb $output
+    file copy -force $stem.r$best.spef [file rootname $output].spef
+    set report [open $stem.rpt a]
+    if {[dict get $misses_of $best]} {
+        puts $report "stopped after state $state ($action): round $best handed on with [dict get $misses_of $best] misses left"
+    } else {
+        puts $report "met in round $best"
+    }
+    close $report
+    puts [exec cat $stem.rpt]
+    exit
+}
+set state $::env(ECO_STATE)
+set last_misses $::env(ECO_LAST_MISSES)
+
 # Read the kit at the slow, typical and fast corners
 # The SRAMs have a typical view only, so it stands in at every corner.
 source $platform/liberty_suppressions.tcl
@@ -59,7 +119,7 @@ foreach lib $macro_libs {
 }
 
 # Open the routed block
-read_db $input
+read_db [expr {$state ? "$stem.r$state.odb" : $input}]
 source [file join [file dirname [info script]] common.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -80,32 +140,42 @@ foreach net [$block getNets] {
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# Targets
-# Hold keeps a small margin for the rerouted nets and their neighbours. The
-# clock pins keep 5 ps under the 60 ps limit at the typical corner, where
-# sign-off judges them.
-set hold_margin 5
-set clock_slew_limit 55
-set max_rounds 3
-
 # Extract a saved round and read its parasitics at every corner
 # Extraction drops the router's patches from the database that it reads, and
 # the detailed router then finds those nets broken. So each round is saved
 # and extracted in a session of its own, and this session keeps its wires.
 proc extract {odb} {
-    global stem corners threads flow_dir
+    global threads flow_dir
     set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+    set spef [file rootname $odb].spef
     set ::env(EXTRACT_ODB) $odb
-    set ::env(EXTRACT_SPEF) $stem.spef
-    file delete -force $stem.spef
-    exec $openroad -exit -no_init -threads $threads -log $stem.extract.log \
+    set ::env(EXTRACT_SPEF) $spef
+    file delete -force $spef
+    exec $openroad -exit -no_init -threads $threads -log [file rootname $odb].extract.log \
         $flow_dir/extract.tcl >@ stdout 2>@ stderr
-    if {![file exists $stem.spef] || ![file size $stem.spef]} {
+    if {![file exists $spef] || ![file size $spef]} {
         error "extraction of $odb wrote no parasitics"
     }
+}
+
+proc read_parasitics {odb} {
+    global corners
     foreach corner $corners {
-        read_spef -corner $corner $stem.spef
+        read_spef -corner $corner [file rootname $odb].spef
     }
+}
+
+# Count the cells other than fill and taps
+proc logic_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match {DECAP*} [[$inst getMaster] getName]] &&
+            ![string match {FILLER*} [[$inst getMaster] getName]] &&
+            ![string match {TAPCELL*} [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
 }
 
 # Return setup or hold WNS, TNS and failing endpoints of one corner in ps
@@ -296,6 +366,152 @@ proc slew_miss_pins {} {
     return [lsort -unique $pins]
 }
 
+# Return the worst slew of a pin over all corners and both edges in ps
+proc pin_slew {pin} {
+    return [get_property $pin slew_max]
+}
+
+# Split nets whose slew is lost in the wire
+# Where the wire adds more than a fifth of the worst load pin's slew, a
+# stronger driver does little for the far loads. The loads that lie further
+# from the driver than half the farthest one go to a new buffer of the
+# driver's cell:
+# - on a clock net, a copy of the leaf buffer on the same input net, placed
+#   at the centre of those loads, so that the moved registers stay on the
+#   same level of the tree and keep their insertion delay within the wire
+#   delay that they lose;
+# - on a signal net, a buffer driven by the net, placed half-way between the
+#   driver and those loads, which halves the long branch.
+# Drivers other than buffers are left to resizing.
+
+# Return the far loads of a net: {load x y} in database units
+proc far_loads {net driver} {
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set loads {}
+    set farthest 0
+    foreach term [[sta::sta_to_db_net $net] getITerms] {
+        if {[$term getInst] eq $driver} continue
+        set box [[$term getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        lappend loads [list $term $x $y $distance]
+        set farthest [expr {max($farthest, $distance)}]
+    }
+    set far {}
+    foreach item $loads {
+        if {[lindex $item 3] >= $farthest / 2.0} {
+            lappend far [lrange $item 0 2]
+        }
+    }
+    if {[llength $far] == [llength $loads]} {
+        return {}
+    }
+    return $far
+}
+
+# Return the wire-bound nets among those of the given pins, each with its
+# driver slew, worst load slew, whether it is a clock net, and its far load
+# pins by name
+proc wire_bound_nets {pins} {
+    set nets {}
+    foreach pin $pins {
+        set net [get_nets -of_objects $pin]
+        set name [get_full_name $net]
+        if {[dict exists $nets $name]} continue
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} continue
+        set driver [sta::sta_to_db_inst [[lindex $drivers 0] instance]]
+        if {![string match BUFx* [[$driver getMaster] getName]]} continue
+        set worst 0.0
+        set clock 0
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set worst [expr {max($worst, [pin_slew $load])}]
+            if {[sta::is_clock $load]} {
+                set clock 1
+            }
+        }
+        set own [pin_slew [lindex $drivers 0]]
+        if {$worst - $own <= 0.2 * $worst} continue
+        set far {}
+        foreach item [far_loads $net $driver] {
+            set term [lindex $item 0]
+            lappend far "[[$term getInst] getName]/[[$term getMTerm] getName]"
+        }
+        if {![llength $far]} continue
+        dict set nets $name [list $own $worst $clock $far]
+    }
+    return $nets
+}
+
+# Return the pins that resizing should look at: not those of a wire-bound
+# clock net, nor the far loads of a wire-bound signal net
+proc resize_pins {pins wire_bound} {
+    set kept {}
+    foreach pin $pins {
+        set name [get_full_name [get_nets -of_objects $pin]]
+        if {[dict exists $wire_bound $name]} {
+            lassign [dict get $wire_bound $name] own worst clock far
+            if {$clock || [get_full_name $pin] in $far} continue
+        }
+        lappend kept $pin
+    }
+    return $kept
+}
+
+proc split_far_loads {nets} {
+    global report round
+    set block [ord::get_db_block]
+    set count 0
+    dict for {name figures} $nets {
+        lassign $figures own worst clock
+        set net [get_nets $name]
+        set driver [sta::sta_to_db_inst [[get_pins -of_objects $net -filter "direction == output"] instance]]
+        set master [$driver getMaster]
+        set dbnet [sta::sta_to_db_net $net]
+        set box [$driver getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set loads [llength [$dbnet getITerms]]
+        set far [far_loads $net $driver]
+        if {![llength $far]} continue
+        set sx 0
+        set sy 0
+        foreach item $far {
+            incr sx [lindex $item 1]
+            incr sy [lindex $item 2]
+        }
+        set cx [expr {$sx / [llength $far]}]
+        set cy [expr {$sy / [llength $far]}]
+        if {$clock} {
+            set input [[$driver findITerm A] getNet]
+            set kind copy
+        } else {
+            set input $dbnet
+            set cx [expr {($cx + $dx) / 2}]
+            set cy [expr {($cy + $dy) / 2}]
+            set kind buffer
+        }
+        incr count
+        set clone [odb::dbInst_create $block $master "eco_split_${round}_$count"]
+        set output [odb::dbNet_create $block "eco_split_net_${round}_$count"]
+        $output setSigType [$dbnet getSigType]
+        [$clone findITerm A] connect $input
+        foreach item $far {
+            set term [lindex $item 0]
+            $term disconnect
+            $term connect $output
+        }
+        [$clone findITerm Y] connect $output
+        $clone setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+        $clone setPlacementStatus PLACED
+        puts $report [format "  round %d split %s: %d of %d loads to %s %s (%s), driver %.1f ps, worst load %.1f ps" \
+            $round $name [llength $far] [expr {$loads - 1}] $kind [$clone getName] [$master getName] $own $worst]
+    }
+}
+
 # Route the changed nets again
 # Nets whose pins were added, moved or resized lose their wires. The router
 # can stop on a pin without an access point (DRT-1231) on nets next to the
@@ -356,104 +572,130 @@ proc fill_rows {} {
 }
 
 # Open the report
-set report [open $stem.rpt w]
-puts $report "round mode | corner setup WNS, TNS, hold WNS, TNS (ps), hold endpoints | slew/cap pins, clock pins"
+set report [open $stem.rpt a]
+if {!$state} {
+    puts $report "round mode | corner setup WNS, TNS, hold WNS, TNS (ps), hold endpoints | slew/cap pins, clock pins"
+}
 set figures [dict create]
 
-# Save the routed block and extract it
+# Save the routed block and extract it, or read the round's parasitics
 # The port budgets ask the timer for clock arrivals while the constraints
 # are read, and the timer keeps the wire models that it built then, so the
 # extracted parasitics must be in place first.
-write_db $stem.r0.odb
-extract $stem.r0.odb
+if {!$state} {
+    write_db $stem.r0.odb
+    extract $stem.r0.odb
+}
+read_parasitics $stem.r$state.odb
 set_mode func
 sta::set_analysis_type_cmd on_chip_variation
 
-# Repair in rounds
-set cells_start [llength [$block getInsts]]
-set last_misses -1
-set round 0
-set misses [measure r0]
-while {$misses > 0} {
-    incr round
-    if {$round > $max_rounds} {
-        error "$misses misses remain after $max_rounds rounds"
-    }
-    if {$last_misses >= 0 && $misses >= $last_misses} {
-        write_db $stem.failed.odb
-        error "round [expr {$round - 1}] left $misses misses, no fewer than the $last_misses before it: the repair does not converge"
-    }
-    set last_misses $misses
-
-    # Record the routed state
-    remove_fillers
-    global_route -start_incremental
-    set before [dict create]
-    foreach net [signal_nets] {
-        dict set before [$net getName] [net_signature $net]
-    }
-    set old_cells {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend old_cells $inst
-        }
-    }
-
-    # Resize the drivers of clock pins and signal pins over their slew limits
-    # Repair on extracted parasitics sees these nets with its own wire
-    # estimates, which fall short of the extracted load, so the drivers are
-    # resized directly.
-    set resized [upsize_drivers [concat [clock_slew_misses] [slew_miss_pins]]]
-    dict for {name change} $resized {
-        puts $report "  round $round resized $name: $change"
-    }
-
-    # Repair capacitance, fanout and hold
-    # Hold buffers are RVT, so that they add delay and little leakage.
-    set_dont_use $dont_use_repair
-    repair_design
-    set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
-    foreach mode {func shift} {
-        set_mode $mode
-        repair_timing -hold -hold_margin $hold_margin -verbose
-    }
-    set_mode func
-    unset_dont_use {*_ASAP7_75t_L}
-    set_dont_use $dont_use_repair
-
-    # Legalize the new and resized cells only
-    foreach inst $old_cells {
-        if {[dict exists $resized [$inst getName]]} continue
-        $inst setPlacementStatus LOCKED
-    }
-    detailed_placement
-    foreach inst $old_cells {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    puts $report [format "  round %d: %d cells now, %+d since the start, %d drivers resized" \
-        $round [llength [$block getInsts]] [expr {[llength [$block getInsts]] - $cells_start}] [dict size $resized]]
-
-    # Route, fill and extract
-    set changed [reroute $before]
-    puts $report "  round $round rerouted $changed nets"
-    fill_rows
-    check_supplies
-    write_db $stem.r$round.odb
-    extract $stem.r$round.odb
-    set misses [measure r$round]
+# Measure the round
+set misses [measure r$state]
+set cells [logic_cells]
+puts $report [format "  round %d: %d cells without fill and taps" $state $cells]
+set action repaired
+if {!$misses} {
+    set action met
+} elseif {$state >= $max_rounds} {
+    set action "stopped at the round limit"
+} elseif {$last_misses >= 0 && $misses >= $last_misses} {
+    set action "stopped, no fewer misses than the $last_misses before"
+}
+if {$action ne "repaired"} {
+    close $report
+    set channel [open $stem.status w]
+    puts $channel "misses $misses $action"
+    close $channel
+    exit
 }
 
-# Report the routing markers
+# Repair round
+set round [expr {$state + 1}]
+remove_fillers
+global_route -start_incremental
+set before [dict create]
+foreach net [signal_nets] {
+    dict set before [$net getName] [net_signature $net]
+}
+set old_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend old_cells $inst
+    }
+}
+
+# Resize the drivers of the clock and signal pins over their slew limits,
+# other than wire-bound clock nets and the far loads of wire-bound signal
+# nets, which are split after hold repair
+# Repair on extracted parasitics sees these nets with its own wire
+# estimates, which fall short of the extracted load, so the drivers are
+# resized directly. A resized driver keeps its net's extracted parasitics,
+# so the slews are timed again and the drivers resized further, one size a
+# step, until no pin misses or no stronger cell is left.
+set wire_bound [wire_bound_nets [concat [clock_slew_misses] [slew_miss_pins]]]
+set resized [dict create]
+for {set step 1} {$step <= 4} {incr step} {
+    set pins [resize_pins [concat [clock_slew_misses] [slew_miss_pins]] $wire_bound]
+    if {![llength $pins]} break
+    set more [upsize_drivers $pins]
+    if {![dict size $more]} break
+    dict for {name change} $more {
+        if {[dict exists $resized $name]} {
+            set change [list [lindex [dict get $resized $name] 0] [lindex $change 1]]
+        }
+        dict set resized $name $change
+    }
+}
+dict for {name change} $resized {
+    puts $report "  round $round resized $name: [join $change { to }]"
+}
+
+# Repair capacitance, fanout and hold
+# Hold buffers are RVT, so that they add delay and little leakage.
+set_dont_use $dont_use_repair
+repair_design
+set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+foreach mode {func shift} {
+    set_mode $mode
+    repair_timing -hold -hold_margin $hold_margin -verbose
+}
+set_mode func
+unset_dont_use {*_ASAP7_75t_L}
+set_dont_use $dont_use_repair
+
+# Split the wire-bound nets last
+# The new nets have no parasitics until the next extraction, and the copy of
+# a clock leaf buffer sits on a pin that the extracted input net does not
+# know, so hold repair after the split would see their registers clocked too
+# early. The moved registers' hold slack is left to the next measurement.
+split_far_loads $wire_bound
+
+# Legalize the new and resized cells only
+foreach inst $old_cells {
+    if {[dict exists $resized [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $old_cells {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts $report [format "  round %d: %+d cells, %d drivers resized" \
+    $round [expr {[logic_cells] - $cells}] [dict size $resized]]
+
+# Route, fill and extract
+set changed [reroute $before]
 set markers 0
 if {[file exists $stem.drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type} [exec cat $stem.drc.rpt]]
 }
-puts $report "router markers $markers"
-puts $report [format "cells added %d" [expr {[llength [$block getInsts]] - $cells_start}]]
-close $report
-puts [exec cat $stem.rpt]
-
-# Write the repaired database
+puts $report "  round $round rerouted $changed nets, $markers router markers"
+fill_rows
 check_supplies
-write_db $output
+write_db $stem.r$round.odb
+close $report
+extract $stem.r$round.odb
+set channel [open $stem.status w]
+puts $channel "misses $misses $action"
+close $channel
