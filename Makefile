@@ -185,7 +185,7 @@ OWN_CASES = $(BUILD)/own/cases
 RUN_OWN = $(OPENROAD) -exit -no_init
 OWN_QUIET = '^\[INFO\|^OpenROAD \|^Features\|licensed\|STA-1111\|STA-1140'
 
-.PHONY: $(OWN_CHECKS) own-checks own-checks-bad formal-mutants
+.PHONY: $(OWN_CHECKS) own-checks own-checks-bad formal-mutants bench-probes bench-probes-bad
 
 scan-flush:
 	@mkdir -p $(BUILD)
@@ -227,6 +227,16 @@ leakage:
 # caught mutant (about 12 minutes on one core)
 formal-mutants:
 	BUILD=$(BUILD) tb/formal/prove_mutants.sh length_record_clear length_record_cu5 traceback_busy traceback_phase odd_load_tick
+
+# Bench runs with the engine probes bound into the RTL
+# The probes name internal signals, so they run on the RTL only, outside the
+# sign-off command. The bad target applies the two engine survivors of the
+# mutant check and passes only if the probes catch each.
+bench-probes:
+	BUILD=$(BUILD) tb/probes/run_probes.sh clean
+
+bench-probes-bad:
+	BUILD=$(BUILD) tb/probes/run_probes.sh slot_active_idle odd_load_beat
 
 # Run every own check, one after the other, and fail if any failed
 own-checks:

@@ -93,7 +93,8 @@ bench on a flattened netlist of each mutant, in which only the ports, the
 clock gate cells and the SRAM macros keep their names. A bench check can
 therefore see a mutant only at the ports or at the pins of a macro model,
 and the bench may not reach inside ``dut`` in any case. White-box assertions
-on internal RTL signals cannot run there.
+on internal RTL signals cannot run there. The engine probes below hold two
+such assertions in a run of their own.
 
 .. list-table::
    :header-rows: 1
@@ -154,24 +155,88 @@ Survivors
        ``traceback_active`` flag rises one cycle before ``busy`` and falls one
        cycle after it, so it alone holds the next traceback start.
    * - ``loop_active`` stuck at 1 in ``slot_active`` of engine 2
-     - Still surviving. The loop clock gate of an idle engine 2 stays open
-       and its loop registers take values that the first slot of the next
-       group discards. The gate's enable is the only place where the change
-       can be seen, and no bench check can reach it. The proof
+     - Survives the sign-off command, and caught by the engine probes below
+       in every bench run. From the first cycle after reset the loop clock
+       gate of engine 2 stays open with no group in the engine, and its loop
+       registers take values that the first slot of the next group
+       discards. The gate's enable is the only place where the change can
+       be seen, so no check of the sign-off bench can reach it. The proof
        ``slot_active_idle`` below was undecided after 900 s.
    * - ``fetch_beat[0]`` stuck at 0 in ``odd_load_next`` of engine 3
-     - Still surviving, with no proof tried. When CU 7 has an odd beat count
-       ``n`` and is shorter than the group's longest CU, engine 3 also loads
-       beat ``n`` into its odd beat buffer. This changes the odd decisions
-       at positions at or beyond the CU's length, which the specification
-       leaves open, and the traceback does not follow them and sends 0 for
-       those positions. A proof would have to carry the decisions through
-       the survivor SRAMs, because the engine's own outputs do change.
+     - Survives the sign-off command, and caught by the engine probes below
+       in the ``random +seed=1`` and ``ties`` runs. When CU 7 has an odd
+       beat count ``n`` and is shorter than the group's longest CU, engine 3
+       also loads beat ``n`` into its odd beat buffer. This changes the odd
+       decisions at positions at or beyond the CU's length, which the
+       specification leaves open, and the traceback does not follow them and
+       sends 0 for those positions, so no port shows the change. No proof
+       was tried. It would have to carry the decisions through the survivor
+       SRAMs, because the engine's own outputs do change.
 
 The draw over all modules now has one mutant of margin.
 
 To repeat the run of a mutant, you run the ``.cmd`` file beside its log in
 the mutant report.
+
+Engine probes
+~~~~~~~~~~~~~
+
+The two engine survivors show only inside the engine, so a checker bound
+into every ``spo_engine`` of the RTL (``tb/probes/spo_engine_probes.sv``)
+watches for them. It holds two rules of the engine's design:
+
+* With no group in the engine, its loop clock gate is shut. A group is in
+  the engine from its ``start`` to its ``group_done``. The gate opens in the
+  cycle after ``start``, which is why the group inputs sit on the
+  free-running clock.
+* Each slot's beat buffer loads the beats of its own CU and no others, that
+  is ``L/8`` loads a group for a CU of ``L`` positions and none for a CU
+  that the group lacks. The count is checked at every load and again at the
+  engine's next ``start``.
+
+Both rules read internal signals, which the flattened netlists of the mutant
+check and the gate-level runs lack, and the sign-off bench may not reach
+inside ``dut``. The checker is therefore not among the bench's files in the
+design description and does not count in the sign-off command. It runs in a
+Verilator build of its own, with the project's clock gate and SRAM models,
+over the eleven bench runs. You run it from the project's root::
+
+   make bench-probes          # the RTL as it stands
+   make bench-probes-bad      # each engine survivor on a copy of the RTL
+
+Both call ``tb/probes/run_probes.sh``, which takes the names of its cases
+like the proof script, keeps its results in ``$BUILD/probes`` and exits with
+an error unless every case ends as expected. A survivor case passes only
+when a run fails with the probe's message. ``PROBE_THREADS`` sets Verilator's
+threads (2 by default).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - RTL
+     - outcome
+     - build
+   * - ``clean``
+     - as it stands
+     - all eleven runs pass, with 171,972 idle engine cycles and 21,553
+       beat loads judged
+     - 253 s
+   * - ``slot_active_idle``
+     - ``loop_active`` stuck at 1 in ``slot_active`` of engine 2
+     - caught in all eleven runs, each at its first idle cycle after reset
+     - 250 s
+   * - ``odd_load_beat``
+     - ``fetch_beat[0]`` stuck at 0 in ``odd_load_next`` of engine 3
+     - caught in ``random +seed=1`` (beat 3 of a CU of 3 beats) and
+       ``ties`` (beat 5 of a CU of 5 beats), and the other nine runs pass
+     - 208 s
+
+The three cases ran in 12 minutes on two cores of a machine shared with a
+physical-design run, so the build times vary with its load. The largest
+compiler process of a build took 1.8 GB. A run that the probes stop ends at
+its first ``$error``, so it does not show whether the bench's own checks
+would also have failed.
 
 Equivalence proofs
 ~~~~~~~~~~~~~~~~~~
