@@ -3,9 +3,10 @@ Naryn-SPO integration notes
 
 These notes give what the chip top needs to place, power, clock and time
 ``naryn_spo``, and what the block assumes of the top. The ports and
-registers are in the Naryn-SPO interface specification. The clock, power and IR figures come from the trial-8 routed block before
-its timing ECO and leakage recovery (``runs/closure.rst``), so they will move
-slightly with the closing run.
+registers are in the Naryn-SPO interface specification. The power and IR
+figures come from the closing sign-off run of trial-8 (``runs/closure.rst``)
+where a row says so, and the clock figures from the trial-8 routed block
+before its timing ECO and leakage recovery.
 
 Outline and pins
 ----------------
@@ -161,14 +162,15 @@ runs between feeds and a larger drop inside the block.
 
    * - figure
      - value
-   * - workload power at TT
-     - 74.6 mW (estimate)
-   * - static IR drop inside the block, VDD
+   * - workload power at TT (closing run)
+     - 74.1 mW (estimate)
+   * - static IR drop inside the block, VDD (closing run)
      - 1.32% (9.2 mV)
-   * - static IR drop inside the block, VSS
+   * - static IR drop inside the block, VSS (before the ECO)
      - 1.10% (7.7 mV)
-   * - leakage at TT (0.7 V, 25 C)
-     - 1,073 uW before recovery, of which 1,031 uW in the SRAMs
+   * - leakage at TT (0.7 V, 25 C), final database
+     - 1,044 uW, of which 1,031 uW in the SRAMs and 12.6 uW in standard
+       cells
 
 The block's static IR limit of 2% per rail is measured from those feed
 points. The drop in the chip grid above them is the chip's budget, so plan

@@ -5,7 +5,8 @@ Trial-8 rebuilds the block from synthesis on the frozen outline, with the
 denser M7 supply wires, the route-stage repair margins, and the two new
 stages on the routed database: the timing ECO (``flow/eco.tcl``) and the
 leakage recovery (``flow/recover.tcl``). It started from commit ``c88d787``
-for the stages up to detailed routing, and ``7092aa4`` for the rest.
+for the stages up to detailed routing. The closing run made the ECO and
+everything after it at commit ``2552351``.
 
 Before: trial-7 sign-off run
 ----------------------------
@@ -80,17 +81,51 @@ Fixes
   test enable is held at 1, so the ECO reads a run-time copy of the flop
   views without that arc condition.
 
-Trial-8 so far
---------------
+ECO rounds
+----------
+
+The ECO runs each round in an OpenROAD session of its own. State *k* reads
+round *k*'s database and parasitics, times it and, while misses remain,
+repairs it into round *k* + 1, routes and extracts it. It stops when the
+misses do not fall, and hands on the round with the fewest. An earlier run
+made its second round in the session of the first and stopped there::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_094611_/Y'
+    and net '_042195_' at grid (241395, 42465): found route to 1 pins, expected 2
+
+because the incremental global route that round 1 left in the session no
+longer matched the routed nets. A fresh session estimates new nets as
+round 1 does.
+
+That earlier round 1 left four clock pins at 63 to 66 ps at TT and one
+signal pin at 334 ps at SS, and both sat behind long wires rather than weak
+drivers::
+
+    clkbuf_leaf_27_g_engine[5].u_engine.loop_clk/Y ^ 32.75:35.71    (BUFx10, TT)
+    g_engine[5].u_engine.u_branch_metric.field_held[0]$_DFF_P_/CLK ^ 61.27:65.70
+    place6598/Y ^ 125.79:141.60                                      (BUFx6f, SS)
+    place6597/A ^ 297.55:333.99
+
+The leaf buffer stands at x = 59.6 um, and its 20 registers spread from 38
+to 114 um, with the four failing ones 50 um east of it. ``place6598`` drives
+33 loads, one of them 95 um away. The ECO now resizes drivers in steps, timed
+again with the extracted parasitics after each, and treats a net whose wire
+adds more than a fifth of its worst load's slew as wire-bound. After hold
+repair, the far loads of such a net (further from the driver than half the
+farthest) get a new buffer of the driver's cell. On a clock net it is a
+copy of the leaf buffer on the same input net, at the centre of the far
+registers. On a signal net it is a buffer half-way to the far loads.
+
+The closing run, from trial-8's detailed route:
 
 .. list-table::
    :header-rows: 1
 
-   * - stage
+   * - state
      - setup WNS at SS (ps)
      - hold WNS SS / TT / FF (ps)
      - hold endpoints SS / TT / FF
-     - slew pins, clock pins
+     - slew pins, clock pins over 55 ps
      - cells added
    * - global route, estimates
      - +4.6
@@ -98,21 +133,126 @@ Trial-8 so far
      - 0 / - / 0
      - -
      - 2,223 hold cells
-   * - detailed route, extracted (ECO round 0)
+   * - round 0, detailed route extracted
      - +13.7
      - -3.1 / -3.0 / -5.9
      - 3 / 10 / 33
      - 13, 13
      - -
-   * - ECO round 1, extracted
+   * - round 1
      - +13.7
-     - +7.6 / +7.8 / +4.5
+     - +7.6 / +7.8 / +4.0
      - 0 / 0 / 0
-     - 1, 4
-     - 131 hold buffers
+     - 0, 4
+     - +132 (131 hold buffers, one split buffer), 4 drivers resized
+   * - round 2
+     - +13.8
+     - +0.5 / -3.8 / -9.2
+     - 0 / 2 / 3
+     - 0, 0
+     - +3 (a copy of the leaf buffer, two hold buffers)
 
-Global route had no overflow (12.6% of the resources used). Detailed
-routing took 6,890 s at 12 threads and left no marker.
+Hold was the same in both modes in every round. Round 1 resized the leaf
+buffers of engines 4 and 5 (``BUFx8`` to ``BUFx10`` and to ``BUFx12``), the
+placement buffer ``place6598`` (``BUFx5`` to ``BUFx6f``) and one scan flop
+(``SDFHx1`` to ``SDFHx2``), and split off ``place6597``. Its route of 274
+nets ended with no router marker. The engine 5 leaf was not wire-bound at
+``BUFx8`` by the rule above (the driver's own slew is larger there) and was
+resized to ``BUFx12`` instead, which left its four far registers over 55 ps.
+Round 2 then split them off::
+
+    round 2 split clknet_leaf_27_g_engine[5].u_engine.loop_clk: 4 of 20 loads
+      to copy eco_split_2_1 (BUFx12_ASAP7_75t_R), driver 49.0 ps, worst load 73.9 ps
+    stopped after state 2 (stopped, no fewer misses than the 4 before):
+      round 1 handed on with 4 misses left
+
+This took every clock pin under 55 ps but broke hold on five endpoints in each mode (two
+at TT, three at FF), so the stage handed round 1 on. The copy sits among
+the far registers, so their clock lost most of the 50 um of wire, and at FF
+it now reaches them at 208.7 ps. Their scan shift paths into the engine's
+odd beat buffer, which is clocked 264.7 ps late through its own gate, lost
+the margin that they had::
+
+    Startpoint: g_engine[5].u_engine.u_branch_metric.field_held[13]$_DFF_P_
+    Endpoint: g_engine[5].u_engine.odd_beat[236]$_DFF_P_ (SI)
+      208.13 ^ eco_split_2_1/Y (BUFx12_ASAP7_75t_R)
+      -9.16   slack (VIOLATED)                                  (FF, hold)
+
+Hold repair ran before the split, as the ECO intends, and so could not see
+this. The repair that the design needs is a third round that times the
+split on its extracted parasitics and buffers those shift paths, but the
+stop rule counts misses over all classes, and ten hold endpoints (five a
+mode) are more than four clock pins. That rule, and a copy placed so that
+the moved registers keep their insertion delay, are the next changes.
+
+Each round's route took about 65 minutes at 12 threads (iterations 0 and 1
+over the whole block, although only 274 and 7 nets changed), and each state
+about 15 minutes of reading, extraction and timing.
+
+Closing sign-off run
+--------------------
+
+After the ECO (round 1 handed on), the leakage recovery swapped 46,056 LVT
+cells to RVT and kept setup at SS::
+
+    ss before   13.7 setup WNS   7.6 hold WNS
+    ss after    13.7             8.8
+    ff after   176.3             3.6
+    RVT  31432 38.9%  ->  77488 96.0%      LVT  49265 61.0%  ->  3209 4.0%
+
+The whole sign-off run on the final database (commit ``2552351``, both
+modes, run by ``make signoff``)::
+
+    FAIL  electrical   13 of 15 items passed
+            fail pending/slew/func/SS: nothing fails under the pending row ...: remove the row
+    FAIL  slack        36 of 42 items passed
+            fail pending/hold/func/FF: nothing fails under the pending row ...: remove the row
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 63.763 ps (at most 60), g_engine[5].u_engine.u_branch_metric.
+            field_held[0]$_DFF_P_/CLK; 4 of 16522 pins over
+    SIGNOFF FAIL naryn_spo (not signed off): 25 passed; failed: slack, electrical; open: clocks
+
+Hold and signal slew now pass in both modes at every corner, and the two
+checks failed only on the trial-7 pending rows, which are removed. The run
+was not repeated with the new pending list, so no run has yet shown the
+verdict that it gives (``SIGNOFF OPEN`` is expected, on the clock pins). The
+sign-off figures equal the ECO's and the recovery's own timing to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial-7 sign-off run
+     - trial-8 closing run
+   * - setup WNS at SS
+     - +16.5 ps
+     - +13.7 ps
+   * - hold WNS SS / TT / FF
+     - -4.7 / -6.5 / -10.8 ps
+     - +8.8 / +7.6 / +3.6 ps
+   * - hold endpoints over, TNS at FF
+     - 9 / 23 / 195, -630.7 ps
+     - 0, 0
+   * - signal pins over their slew limit
+     - 21 (worst 362 ps at SS)
+     - 0
+   * - clock pins over 60 ps at TT
+     - 6 (65.1 ps)
+     - 4 (63.8 ps)
+   * - cells placed
+     - 78,618
+     - 80,701 (2,223 hold cells at global route, 132 in the ECO)
+   * - IR drop VDD, workload power
+     - 1.99%, 74.5 mW
+     - 1.32% (9.2 mV), 74.1 mW
+   * - RVT share, standard-cell leakage at TT
+     - 37.4%, 42.0 uW
+     - 96.0%, 12.6 uW (42.1 uW before recovery)
+   * - DRC, LVS, router markers
+     - clean, 0
+     - clean, 0
+
+.. image:: closure_final.png
 
 Grid and IR on trial-8
 ----------------------
@@ -166,39 +306,14 @@ Findings of the review
    and its bad case.
 2. Flow timing agreeing with sign-off, and hold repaired on it: the ECO's
    first timing of trial-7 against the trial-7 sign-off run (above), and
-   the ECO rounds of trial-8.
-3. Slew on the routed database: the ECO's driver resizing.
-4. Clock pin slew: the ECO's leaf buffer resizing.
+   the closing run, whose hold and setup figures equal the recovery's own.
+3. Slew on the routed database: the ECO's driver resizing and the split of
+   ``place6597``, passed in the closing run.
+4. Clock pin slew: the ECO's leaf buffer resizing and split. Still 4 pins
+   over in the closing run, open in the sign-off pending list.
 5. Grid: the M7 pitch change, measured at 1.32% on VDD and 1.10% on VSS on
    trial-8 before the ECO (above).
 6. CI time: CI on a clean clone of ``7092aa4`` passed in 1,189 s (19.8
    minutes) while the ECO ran beside it at 12 threads, against 875 s on an
    idle machine for ``cb165a8``. No check was dropped.
 
-The first ECO round of trial-8 crashed in detailed routing: its first pass
-reported 2,576,915 markers, and the router then stopped with
-``checkConnectivity break, net cand_data[178]`` and a segmentation fault.
-Extraction inside the ECO session had dropped the router's patches from the
-database in memory, so every net looked broken. The ECO now extracts each
-saved round in a session of its own (commit ``fbb972c``), and the rerun's
-route of the 131 hold buffers and the resized drivers went from 573 markers
-to none.
-
-After that round the ECO's own timing, with the parasitics extracted from
-the rerouted block and each mode's constraints, met hold at every corner in
-both modes and kept setup at SS::
-
-    r1   func  | ss   13.7     0.0    7.6      0.0    0 | tt  123.1     0.0    7.8      0.0    0 | ff  176.3     0.0    4.5      0.0    0 |    1    4
-    r1   shift | ss      -       -    7.6      0.0    0 | tt      -       -    7.8      0.0    0 | ff      -       -    4.5      0.0    0
-
-The round resized four drivers (two loop-clock leaf buffers from ``BUFx8``
-to ``BUFx10``, one placement buffer and one scan flop, ``SDFHx1`` to
-``SDFHx2``). Its report line of cells added since the start reads -127,924,
-because the count at the start includes the fill cells that the round
-removes; the figure is wrong and the count needs to leave fill out.
-
-One signal pin was still over its slew limit and four clock pins over the
-ECO's own 55 ps target at TT (sign-off's limit is 60 ps), so the stage went
-on to a second round. That round, the recovery stage and the closing whole
-sign-off run had not finished when this record was written. The block is
-not signed off.

@@ -94,6 +94,15 @@ after detailed routing. The area is the die.
      - 0
      - 0 router markers
      - 284.6 x 179.6
+   * - trial-8 closing run
+     - ``c88d787`` to routing, ``2552351`` after it
+     - ECO, leakage recovery, final, whole sign-off run (clock pin slew open)
+     - +13.7
+     - 0
+     - +8.8 (FF +3.6)
+     - 0
+     - 0
+     - 284.6 x 179.6
 
 Records
 -------
