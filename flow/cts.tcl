@@ -58,6 +58,110 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R \
     -balance_levels -repair_clock_nets
 report_cts -out_file $build/cts_tree.rpt
 
+# Return the leaves of the trees: nets driven by a tree buffer whose loads
+# are all register clock pins or the tree builder's dummy loads (clkload),
+# as a list of net, driver and sink terms
+proc clock_leaves {} {
+    global block
+    set leaves {}
+    foreach net [$block getNets] {
+        set driver ""
+        set sinks {}
+        set other 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            } elseif {[[$term getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF|DLL)} [[[$term getInst] getMaster] getName]]} {
+                lappend sinks $term
+            } elseif {[string match clkload* [[$term getInst] getName]]} {
+                lappend sinks $term
+            } else {
+                incr other
+            }
+        }
+        if {$driver eq "" || $other || [llength $sinks] < 2} continue
+        if {![string match clkbuf* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} continue
+        lappend leaves $net $driver $sinks
+    }
+    return $leaves
+}
+
+# Return the farthest Manhattan distance in um from a buffer's output to its sinks
+proc leaf_reach {driver sinks} {
+    global block
+    lassign [[$driver findITerm Y] getAvgXY] found x0 y0
+    set reach 0
+    foreach term $sinks {
+        lassign [$term getAvgXY] found x y
+        set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
+    }
+    return [expr {double($reach) / [$block getDbUnitsPerMicron]}]
+}
+
+# Place a buffer with its centre at the centre of its sinks
+proc centre_buffer {inst sinks} {
+    set xs [lmap term $sinks {lindex [$term getAvgXY] 1}]
+    set ys [lmap term $sinks {lindex [$term getAvgXY] 2}]
+    set master [$inst getMaster]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Split the leaves that reach too far
+# The tree builder's clusters can come out wider than their 50 um diameter
+# where a clock gate feeds a few registers spread over a unit: in the
+# trial-8 closing run, engine 5's loop clock leaf drove 20 registers from
+# 38 to 114 um with one buffer, and the four farthest missed the clock pin
+# slew limit at TT after routing, with the wire and not the buffer as the
+# cause. A leaf whose farthest register lies more than leaf_reach um from
+# its buffer is cut in two across its longer side. Each half gets a buffer
+# of the leaf's cell at its centre, fed from the leaf's input net, so that
+# both halves keep the leaf's depth in the tree. Halves are cut again until
+# every leaf is within reach, for four passes at most.
+set leaf_reach 35.0
+set leaf_splits 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set split 0
+    foreach {net driver sinks} [clock_leaves] {
+        set reach [leaf_reach $driver $sinks]
+        if {$reach <= $leaf_reach} continue
+        set xs [lmap term $sinks {lindex [$term getAvgXY] 1}]
+        set ys [lmap term $sinks {lindex [$term getAvgXY] 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set ordered [lsort -integer -index 0 [lmap term $sinks {list [lindex [$term getAvgXY] $axis] $term}]]
+        set half [expr {[llength $ordered] / 2}]
+        set near [lmap pair [lrange $ordered 0 [expr {$half - 1}]] {lindex $pair 1}]
+        set far [lmap pair [lrange $ordered $half end] {lindex $pair 1}]
+        set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$leaf_splits]
+        set new_net [odb::dbNet_create $block clknet_split_$leaf_splits]
+        $new_net setSigType CLOCK
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            $new_net setNonDefaultRule $rule
+        }
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $new_net
+        foreach term $far {
+            $term disconnect
+            $term connect $new_net
+        }
+        centre_buffer $driver $near
+        centre_buffer $buffer $far
+        puts [format "split leaf %s (%s, %d registers, reach %.1f um): %d to clkbuf_split_%d, reach %.1f and %.1f um" \
+            [$net getName] [[$driver getMaster] getName] [llength $sinks] $reach [llength $far] $leaf_splits \
+            [leaf_reach $driver $near] [leaf_reach $buffer $far]]
+        incr leaf_splits
+        incr split
+    }
+    if {!$split} break
+}
+set leaf_reaches [lmap {net driver sinks} [clock_leaves] {leaf_reach $driver $sinks}]
+puts [format "clock leaves: %d, %d split in %d passes, farthest register %.1f um from its buffer" \
+    [llength $leaf_reaches] $leaf_splits $pass [tcl::mathfunc::max {*}$leaf_reaches]]
+
 # Return the port a clock net comes from, or nothing behind a clock gate
 proc ungated_source {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -467,6 +571,7 @@ foreach inst [$block getInsts] {
 }
 set report [open $build/cts.rpt w]
 puts $report "clock buffers      [dict get $counts clock]"
+puts $report "leaf splits        $leaf_splits (reach over $leaf_reach um)"
 puts $report "hold repair cells  $hold_buffers"
 puts $report "                   setup WNS   setup TNS    hold WNS    hold TNS (ps)"
 dict for {corner figures} $before {
