@@ -512,10 +512,37 @@ proc split_far_loads {nets} {
     }
 }
 
+# Return the signal nets of a cell and of the cells within 2 um of it
+# In the release run of c30b100 the router stopped with DRT-1231 on the D
+# pin of a register whose own net had been rerouted already, so clearing
+# that net alone cleared nothing. The wires of the cells beside the pin
+# are cleared as well, as the sign-off tool's notes on closing advise.
+proc pin_neighbour_nets {inst} {
+    set block [ord::get_db_block]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    set nets [dict create]
+    foreach other [$block getInsts] {
+        set b [$other getBBox]
+        if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
+        foreach term [$other getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+
 # Route the changed nets again
 # Nets whose pins were added, moved or resized lose their wires. The router
-# can stop on a pin without an access point (DRT-1231) on nets next to the
-# change, and then those nets lose their wires too and the route is repeated.
+# can stop on a pin without an access point (DRT-1231) next to the change,
+# and then the nets of that pin's cell and of its neighbours lose their
+# wires too and the route is repeated.
 proc reroute {before} {
     global build stem
     set block [ord::get_db_block]
@@ -531,24 +558,42 @@ proc reroute {before} {
     puts "rerouting $changed changed nets"
     global_route -end_incremental -verbose
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        if {![catch {detailed_route -output_drc $stem.drc.rpt -verbose 1} problem]} {
+        file delete -force $stem.drt.txt
+        if {![catch {tee -file $stem.drt.txt {detailed_route -output_drc $stem.drc.rpt -verbose 1}} problem]} {
             return $changed
         }
         if {![string match *DRT-1231* $problem] && ![string match *access point* $problem]} {
             error $problem
         }
+        # The caught message is the bare code, and the session's log is not
+        # yet written, so the pin is read from the router's own copy of
+        # what it printed.
+        set pins {}
+        if {[file exists $stem.drt.txt]} {
+            set channel [open $stem.drt.txt r]
+            foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]] {
+                lappend pins $pin
+            }
+            close $channel
+        }
+        if {![llength $pins]} {
+            error "$problem, and the router's output names no pin without access"
+        }
         set cleared 0
-        foreach word [regexp -all -inline {[^\s'"]+} $problem] {
+        foreach word [lsort -unique $pins] {
             set at [string last / $word]
             if {$at < 0} continue
-            set inst [$block findInst [string range $word 0 [expr {$at - 1}]]]
+            set name [string range $word 0 [expr {$at - 1}]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $name]]
+            }
             if {$inst eq "NULL"} continue
-            set term [$inst findITerm [string range $word [expr {$at + 1}] end]]
-            if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-            set wire [[$term getNet] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr cleared
+            foreach net [pin_neighbour_nets $inst] {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
             }
         }
         puts "detailed route attempt $attempt stopped on a pin without access, $cleared more nets cleared: $problem"
