@@ -103,10 +103,21 @@ after detailed routing. The area is the die.
      - 0
      - 0
      - 284.6 x 179.6
+   * - trial-9, first release attempt
+     - ``c30b100`` from a fresh clone
+     - ECO round 0 (extracted); stopped in round 1's route on DRT-1231
+     - +13.2
+     - 0
+     - +1.0 (FF -6.2, before the ECO)
+     - 0
+     - 0 router markers after detailed route
+     - 284.6 x 179.6
 
 Records
 -------
 
+* First release attempt, clock leaves split in the tree stage, stopped in
+  the ECO (trial-9): ``trial9.rst``.
 * Closure on the frozen outline (trial-8): ``closure.rst``.
 * Trial netlist: first synthesis, the ``ENGINES`` decision and placed timing
   (trial-1 to trial-3).
