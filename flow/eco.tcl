@@ -21,16 +21,20 @@ set max_rounds 3
 # of the first stopped in repair_design (RSZ-0074, a global route that
 # reached one of two pins), since the incremental global route of the first
 # round no longer matched the routed nets; a fresh session estimates new
-# nets as the first round does. The states report through $stem.status.
+# nets as the first round does. The states report through $stem.status
+# their misses in all and by class (timing endpoints, signal pins, clock
+# pins), and the state with the fewest in all is handed on.
 if {![info exists ::env(ECO_STATE)]} {
     set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
     file delete -force $stem.rpt $output [file rootname $output].spef
     set misses_of [dict create]
     set last -1
+    set last_classes {}
     set best -1
     for {set state 0} {1} {incr state} {
         set ::env(ECO_STATE) $state
         set ::env(ECO_LAST_MISSES) $last
+        set ::env(ECO_LAST_CLASSES) $last_classes
         file delete -force $stem.status
         exec $openroad -exit -no_init -threads $threads -log $stem.s$state.log \
             [info script] >@ stdout 2>@ stderr
@@ -40,8 +44,12 @@ if {![info exists ::env(ECO_STATE)]} {
         set channel [open $stem.status r]
         set status [string trim [read $channel]]
         close $channel
-        if {![regexp {^misses ([0-9]+) (.+)$} $status -> misses action]} {
+        if {![regexp {^misses ([0-9]+) classes ([0-9]+) ([0-9]+) ([0-9]+) (.+)$} $status -> \
+                misses timing electrical clock action]} {
             error "ECO state $state wrote an unreadable status: $status"
+        }
+        if {$timing + $electrical + $clock != $misses} {
+            error "ECO state $state wrote classes that do not add up to its misses: $status"
         }
         dict set misses_of $state $misses
         if {$best < 0 || $misses < [dict get $misses_of $best]} {
@@ -49,6 +57,7 @@ if {![info exists ::env(ECO_STATE)]} {
         }
         if {$action ne "repaired"} break
         set last $misses
+        set last_classes [list $timing $electrical $clock]
     }
 
     # Hand on the state with the fewest misses
@@ -66,6 +75,7 @@ if {![info exists ::env(ECO_STATE)]} {
 }
 set state $::env(ECO_STATE)
 set last_misses $::env(ECO_LAST_MISSES)
+set last_classes $::env(ECO_LAST_CLASSES)
 
 # Read the kit at the slow, typical and fast corners
 # The SRAMs have a typical view only, so it stands in at every corner.
@@ -616,6 +626,27 @@ proc fill_rows {} {
     global_connect
 }
 
+# Report a state's misses, by class, and its action to the first session
+proc write_status {misses classes action} {
+    global stem
+    set channel [open $stem.status w]
+    puts $channel "misses $misses classes [join $classes { }] $action"
+    close $channel
+}
+
+# Return 1 when a class has fewer misses than in the state before
+proc classes_fell {classes last_classes} {
+    if {[llength $last_classes] != [llength $classes]} {
+        return 0
+    }
+    foreach now $classes before $last_classes {
+        if {$now < $before} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Open the report
 set report [open $stem.rpt a]
 if {!$state} {
@@ -639,19 +670,23 @@ sta::set_analysis_type_cmd on_chip_variation
 set misses [measure r$state]
 set cells [logic_cells]
 puts $report [format "  round %d: %d cells without fill and taps" $state $cells]
+# A round converges while its misses fall in all, or in one class at least
+# (timing endpoints, signal pins, clock pins): a clock leaf split can move
+# its registers' hold misses into the next round, which then repairs them.
+# The round limit bounds the rounds either way.
+set classes [dict get $figures r$state misses]
 set action repaired
 if {!$misses} {
     set action met
 } elseif {$state >= $max_rounds} {
     set action "stopped at the round limit"
-} elseif {$last_misses >= 0 && $misses >= $last_misses} {
-    set action "stopped, no fewer misses than the $last_misses before"
+} elseif {$last_misses >= 0 && $misses >= $last_misses &&
+          ![classes_fell $classes $last_classes]} {
+    set action "stopped, no fewer misses than the $last_misses before, in all or in any class ($last_classes before, $classes now)"
 }
 if {$action ne "repaired"} {
     close $report
-    set channel [open $stem.status w]
-    puts $channel "misses $misses $action"
-    close $channel
+    write_status $misses $classes $action
     exit
 }
 
@@ -741,6 +776,4 @@ check_supplies
 write_db $stem.r$round.odb
 close $report
 extract $stem.r$round.odb
-set channel [open $stem.status w]
-puts $channel "misses $misses $action"
-close $channel
+write_status $misses $classes $action
