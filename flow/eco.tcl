@@ -568,8 +568,10 @@ proc reroute {before} {
     puts "rerouting $changed changed nets"
     global_route -end_incremental -verbose
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        file delete -force $stem.drt.txt
-        if {![catch {tee -file $stem.drt.txt {detailed_route -output_drc $stem.drc.rpt -verbose 1}} problem]} {
+        file delete -force $stem.drt.txt $stem.drc.rpt
+        # tee runs its command as a list without substitution, so the
+        # command is built as one
+        if {![catch {tee -file $stem.drt.txt [list detailed_route -output_drc $stem.drc.rpt -verbose 1]} problem]} {
             return $changed
         }
         if {![string match *DRT-1231* $problem] && ![string match *access point* $problem]} {
@@ -766,10 +768,10 @@ puts $report [format "  round %d: %+d cells, %d drivers resized" \
 
 # Route, fill and extract
 set changed [reroute $before]
-set markers 0
-if {[file exists $stem.drc.rpt]} {
-    set markers [regexp -all -line {^\s*violation type} [exec cat $stem.drc.rpt]]
+if {![file exists $stem.drc.rpt]} {
+    error "the detailed route wrote no marker report $stem.drc.rpt"
 }
+set markers [regexp -all -line {^\s*violation type} [exec cat $stem.drc.rpt]]
 puts $report "  round $round rerouted $changed nets, $markers router markers"
 fill_rows
 check_supplies
