@@ -83,3 +83,13 @@ reason = "the traceback's header bank pointer counts 0, 1, 2 and back to 0 from 
 module = "spo_output_packer"
 text = ["assign start_index = (send_header_bank < 2'(BANKS))"]
 reason = "the sending header bank pointer counts 0, 1, 2 and back to 0 from rst_n, so bank 3 never reaches the fallback"
+
+# Hand-off views: the committed LEF and Liberty models equal those that the
+# flow builds (make views)
+[[rebuilt]]
+committed = "views/naryn_spo.lef"
+built = "build/naryn_spo/views/naryn_spo.lef"
+
+[[rebuilt]]
+committed = "views/naryn_spo_*.lib"
+built = "build/naryn_spo/views/naryn_spo_*.lib"
