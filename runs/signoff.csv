@@ -1,14 +1,14 @@
 name,figure,value
 naryn_spo,bench_group_cycles,768
-naryn_spo,cell_area_um2,12246.6
+naryn_spo,cell_area_um2,12263.3
 naryn_spo,core_area_um2,49119.4
 naryn_spo,die_area_um2,51106
 naryn_spo,excepted_endpoints,0
 naryn_spo,exceptions,2
-naryn_spo,hold_slack_ns,0.003592
+naryn_spo,hold_slack_ns,0.003733
 naryn_spo,period_ns,1.004
-naryn_spo,power_mw,74.1013
-naryn_spo,setup_slack_ns,0.013693
+naryn_spo,power_mw,74.2718
+naryn_spo,setup_slack_ns,0.023266
 naryn_spo,synth_cells,65997
 naryn_spo,timed_endpoints,69384
-naryn_spo,wire_length_um,567295
+naryn_spo,wire_length_um,567474
