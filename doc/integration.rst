@@ -3,10 +3,10 @@ Naryn-SPO integration notes
 
 These notes give what the chip top needs to place, power, clock and time
 ``naryn_spo``, and what the block assumes of the top. The ports and
-registers are in the Naryn-SPO interface specification. The power and IR
-figures come from the closing sign-off run of trial-8 (``runs/closure.rst``)
-where a row says so, and the clock figures from the trial-8 routed block
-before its timing ECO and leakage recovery.
+registers are in the Naryn-SPO interface specification. The power, IR and
+clock figures come from the release build, trial-10 (commit ``f18570b``,
+``runs/trial10.rst``): its sign-off run and its own clock report and
+leakage script on the final database.
 
 Outline and pins
 ----------------
@@ -62,24 +62,24 @@ so that both trees reach the crossing registers at about the same time.
      - sinks
    * - ``clk``
      - SS
-     - 408.0 / 460.1 / 509.7
+     - 406.9 / 460.8 / 522.1
      - 16,146
    * - ``clk``
      - FF
-     - 209.3 / 245.7 / 278.2
+     - 211.8 / 246.0 / 288.8
      - 16,146
    * - ``aclk``
      - SS
-     - 468.6 / 471.4 / 475.1
+     - 468.3 / 471.2 / 474.8
      - 376
    * - ``aclk``
      - FF
-     - 248.8 / 251.1 / 253.9
+     - 248.4 / 251.0 / 253.7
      - 376
 
-At the crossing registers the mean ``clk`` insertion is 14.3 ps below the
-mean ``aclk`` insertion at SS and 4.2 ps below it at FF, against a limit of
-30 ps. The
+At the crossing registers the mean ``clk`` insertion is 14.6 ps below the
+mean ``aclk`` insertion at SS and 4.4 ps below it at FF, against a limit of
+30 ps, with extracted parasitics. The
 top's clock tree should balance the two ports to the block's mean
 insertion, since the Liberty models carry these latencies.
 
@@ -134,12 +134,13 @@ The Liberty models (SS and FF) are written from constraints without port
 drivers or loads, one corner a session. Their input setup and hold, clock
 to output and clock latency agree with the block's own timing under the
 same conditions to within 2 ps, and the views stage writes that comparison
-next to the models. The models carry no on-chip variation derate, so they
-read 24 to 65 ps better at SS and 14 to 34 ps better at FF than the block's
-derated timing at its pins. Add that margin at the top. Each output has one
-clock-to-output arc, taken from its longest path, so the shortest path of an
-output is 8 to 28 ps longer in the model than in the block, which is
-optimistic for hold at the top.
+next to the models. The models carry no on-chip variation derate, so, in
+trial-10's comparison, they read 18 to 65 ps better at SS and 11 to 35 ps
+better at FF than the block's derated timing at its pins. Add that margin
+at the top. Each output has one clock-to-output arc, taken from its longest
+path, so the shortest path of an output is 8 to 31 ps longer in the model
+than in the block (and the ``aresetn`` to ``s_axi_arready`` path 11 ps at
+SS), which is optimistic for hold at the top.
 
 Routing and supplies
 --------------------
@@ -162,14 +163,14 @@ runs between feeds and a larger drop inside the block.
 
    * - figure
      - value
-   * - workload power at TT (closing run)
-     - 74.1 mW (estimate)
-   * - static IR drop inside the block, VDD (closing run)
+   * - workload power at TT (trial-10 sign-off run)
+     - 74.3 mW (estimate)
+   * - static IR drop inside the block, VDD (trial-10 sign-off run)
      - 1.32% (9.2 mV)
-   * - static IR drop inside the block, VSS (before the ECO)
+   * - static IR drop inside the block, VSS (trial-10 sign-off run)
      - 1.10% (7.7 mV)
-   * - leakage at TT (0.7 V, 25 C), final database
-     - 1,044 uW, of which 1,031 uW in the SRAMs and 12.6 uW in standard
+   * - leakage at TT (0.7 V, 25 C), final database (trial-10)
+     - 1,043 uW, of which 1,031 uW in the SRAMs and 11.9 uW in standard
        cells
 
 The block's static IR limit of 2% per rail is measured from those feed
@@ -180,7 +181,7 @@ Scan
 ----
 
 Scan is full. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``,
-with 1,031 or 1,032 flops each (16,521 in all), stitched by placement. The
+with 1,032 or 1,033 flops each (16,521 in all), stitched by placement. The
 ``aclk`` flops close chain 15 behind one lockup latch. ``scan_out`` is
 undefined in functional mode. During shift, ``scan_en`` is held at 1, both
 clocks run at 100 MHz from the tester, and every clock gate is open. The

@@ -112,9 +112,21 @@ after detailed routing. The area is the die.
      - 0
      - 0 router markers after detailed route
      - 284.6 x 179.6
+   * - trial-10, release 1.0
+     - ``f18570b`` from a fresh clone; release run on ``e2e3cab``
+     - sign-off, ``SIGNOFF PASS`` with ``--release``
+     - +23.3
+     - 0
+     - +3.7 (FF), +4.9 (SS)
+     - 0
+     - 0
+     - 284.6 x 179.6
 
 Records
 -------
+
+* Release 1.0 build, the ECO's report path fixed, sign-off and release run
+  (trial-10): ``trial10.rst``.
 
 * First release attempt, clock leaves split in the tree stage, stopped in
   the ECO (trial-9): ``trial9.rst``.
