@@ -240,6 +240,42 @@ run signoff/naryn_spo.toml --release --out build/signoff/release`` took
 ``signoff/pending`` was empty, and the release bars leave nothing open.
 This build is release 1.0.
 
+Before and after, by class
+--------------------------
+
+Before is the ECO's round 0 on the extracted detailed route (trial-8's
+closing run for the clock pins and IR, which trial-10's tree stage
+changed); after is the trial-10 sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - before
+     - after
+     - fix and cells
+   * - hold, FF, both modes
+     - 28 endpoints, WNS -7.2 ps, TNS -64.0 ps
+     - 0 endpoints, WNS +3.7 ps
+     - ECO round 1's hold repair on extracted parasitics: 154 buffers
+   * - signal slew and capacitance
+     - 25 pins over
+     - 0 pins, worst 319.5 ps against 320 ps
+     - ECO round 1: 2 drivers resized, 1 far load split off; with the hold
+       buffers, +155 cells (80,694 to 80,849 without fill and taps)
+   * - clock pin slew, TT
+     - 4 pins at 63.8 ps (trial-8 sign-off run)
+     - 0 pins, worst 52.9 ps
+     - tree stage's leaf split, 65 buffers
+   * - setup, SS
+     - WNS +23.3 ps
+     - WNS +23.3 ps
+     - none needed
+   * - static IR, VDD
+     - 1.32% (trial-8 sign-off run)
+     - 1.32%
+     - none: the grid is trial-8's
+
 The review findings of the closure issue
 ----------------------------------------
 
