@@ -290,5 +290,6 @@ The review findings of the closure issue
 4. Clock pin slew: none over 55 ps at TT before the ECO, 52.9 ps at the
    worst in the sign-off run, after the tree stage's leaf split.
 5. Grid: 1.32% on VDD and 1.10% on VSS in the sign-off run.
-6. CI time: not measured on this build; the last CI of ``55984b9`` passed in
-   1,089 s.
+6. CI time: ``.ci/run`` on a clean clone of ``cf25d5d`` with an empty HOME
+   passed in 525 s on this machine, with a detailed route running beside it
+   at 12 threads. No check was dropped.
