@@ -25,14 +25,18 @@ check_placement -verbose
 
 # Route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+file delete -force $build/droute_drc.rpt
 detailed_route -output_drc $build/droute_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # Count the router's markers
-# The sign-off routing check judges them, so the stage reports them and goes on.
-set markers 0
-if {[file exists $build/droute_drc.rpt]} {
-    set markers [regexp -all -line {^\s*violation type} [exec cat $build/droute_drc.rpt]]
+# The router writes its report, empty when no marker is left, at the end of
+# the route, so a missing report stops the stage rather than count 0. The
+# sign-off routing check judges the markers, so the stage reports them and
+# goes on.
+if {![file exists $build/droute_drc.rpt]} {
+    error "the detailed route wrote no marker report $build/droute_drc.rpt"
 }
+set markers [regexp -all -line {^\s*violation type} [exec cat $build/droute_drc.rpt]]
 set report [open $build/droute.rpt w]
 puts $report "router markers     $markers"
 puts $report "fill cells         [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] FILL_*]]"

@@ -276,6 +276,17 @@ changed); after is the trial-10 sign-off run.
      - 1.32%
      - none: the grid is trial-8's
 
+After the release: the detailed route's marker report
+-----------------------------------------------------
+
+``flow/droute.tcl`` counted 0 markers when its report was missing, as the
+ECO did before ``ed44d88``. It now deletes the report before the route and
+stops when the router has written none. The changed stage was run alone,
+at 12 threads, on this build's ``groute.odb`` in a folder of its own: it
+took 3,006 s, wrote an empty report (``router markers 0``), and its
+``droute.odb`` has the same md5 sum as the release build's. The ECO and
+the stages after it were not run on it.
+
 The review findings of the closure issue
 ----------------------------------------
 
