@@ -34,7 +34,7 @@ INPUTS_recover = $(BUILD)/eco.odb flow/recover.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_final = $(BUILD)/recover.odb flow/final.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_check = $(BUILD)/place.odb scripts/check_floorplan.tcl $(COMMON) $(FUNC_SDC)
 
-.PHONY: all $(STAGES) check early signoff ci ci-sources clean FORCE
+.PHONY: all $(STAGES) check early signoff ci ci-sources models-test clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -62,9 +62,10 @@ $(BUILD)/%.md5: FORCE
 	@md5sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
-# Time a stage into the run time log
+# Time a stage into the run time log, and note its result's md5 sum
 define timed
-	@start=$$(date +%s); $(1) && echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtimes.log
+	@start=$$(date +%s); $(1) && echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtimes.log && \
+		echo "$(2) $$(md5sum < $@ | cut -c1-32) $(notdir $@)" >> $(BUILD)/results.md5
 endef
 
 $(BUILD)/floorplan.md5: | $(BUILD)/synth.v
@@ -123,7 +124,7 @@ $(BUILD)/check.ok: $(BUILD)/check.md5
 
 # Hand-off
 INPUTS_gds = $(BUILD)/final.odb flow/gds.tcl flow/gds.py $(SETTINGS)
-INPUTS_views = $(BUILD)/final.odb flow/views.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+INPUTS_views = $(BUILD)/final.odb flow/views.tcl flow/models.py $(COMMON) $(FUNC_SDC) $(SHIFT_SDC)
 
 .PHONY: gds views
 
@@ -161,10 +162,15 @@ signoff: $(BUILD)/final.gds $(BUILD)/views/naryn_spo.lef
 ci:
 	$(MAKE) -j2 ci-sources check
 	$(MAKE) early
+	$(MAKE) models-test
 
 # The source checks run beside the flow, which keeps eight threads busy
 ci-sources:
 	$(SIGNOFF) run signoff/naryn_spo.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+# The late and early timing models of the views stage, on a test case
+models-test:
+	python3 tests/models_test.py
 
 clean:
 	rm -rf $(BUILD)
@@ -270,6 +276,11 @@ BAD_CLOCK_REPORT = $(BAD_ODB) SPEF= $(RUN_OWN) -threads 1 scripts/clock_report.t
 BAD_LEAKAGE = BUILD=$(OWN_CASES) ODB=$(OWN_CASES)/stray_cell.odb THREADS=1 $(RUN_OWN) -threads 1 scripts/leakage.tcl
 BAD_ABSTRACT = scripts/check_lef.py tests/cases/abstract_bad.lef
 BAD_FLOORPLAN = $(BAD_ODB) $(RUN_OWN) -threads 1 scripts/check_floorplan.tcl
+MODEL_CASE = tests/cases/models
+BAD_MODELS_COMPARE = python3 flow/models.py compare 2.0 $(MODEL_CASE)_figures.txt $(MODEL_CASE)_figures.txt \
+	$(MODEL_CASE)_figures.txt $(MODEL_CASE)_figures_off.txt
+BAD_MODELS_WRITE = python3 flow/models.py write $(MODEL_CASE)_nominal.lib $(MODEL_CASE)_figures_short.txt \
+	$(MODEL_CASE)_loads.sdc $(OWN_CASES)/models_late.lib $(OWN_CASES)/models_early.lib
 
 own-checks-bad:
 	@mkdir -p $(OWN_CASES)
@@ -283,4 +294,6 @@ own-checks-bad:
 	$(call expect_miss,leakage,FAIL leakage 1 cells of no known flavour,$(BAD_LEAKAGE))
 	$(call expect_miss,abstract,FAIL check_lef reserved M7 track at 0.4 um is covered,$(BAD_ABSTRACT))
 	$(call expect_miss,check-floorplan,FAIL die 12.000 x 12.000 um,$(BAD_FLOORPLAN))
+	$(call expect_miss,models-compare,largest judged difference 3.00 ps,$(BAD_MODELS_COMPARE))
+	$(call expect_miss,models-write,no figure for through_min dout,$(BAD_MODELS_WRITE))
 	@echo "every own check failed on its bad input"

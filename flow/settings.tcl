@@ -99,6 +99,11 @@ set max_routing_layer M7
 set reserved_layer M7
 set reserved_track_step 3
 
+# Hand-off timing models
+# The late and early models of each corner may differ from the block's
+# derated timing at the compared ports by this much (ps).
+set model_tolerance 2.0
+
 # Scan
 set scan_enable_port scan_en
 set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

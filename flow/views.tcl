@@ -47,69 +47,74 @@ set compared_outputs {{dec_data[0] clk} {dec_valid clk} {cand_ready clk} {s_axi_
 set compared_throughs {{aresetn s_axi_arready aclk}}
 set compared_clocks {clk aclk}
 
-# Return the worst path of a side, one for each endpoint, that ends at no port
-proc worst_path {side args} {
-    foreach end [find_timing_paths {*}$args -path_delay $side -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
-        if {![$end is_output_delay]} {
-            return $end
-        }
+# Return the latencies of a clock to its registers, in ps
+# The result is a dict of the clock's edges, each with its shortest and
+# longest latency.
+proc clock_latencies {clock} {
+    tee -quiet -variable text [list report_clock_latency -clock $clock -include_internal_latency -digits 3]
+    if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency} $text -> rise_min rise_max]
+        || ![regexp {fall -> fall.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency} $text -> fall_min fall_max]} {
+        error "cannot read the latencies of $clock:\n$text"
     }
-    error "no $side path [join $args]"
+    return [list rise [list $rise_min $rise_max] fall [list $fall_min $fall_max]]
 }
 
-# Print the figures of the block at its pins, as write_timing_model derives them
-# Inputs give the worst setup and hold requirement against the clock pin,
-# outputs the clock-to-output time, paths between ports their delay, and
-# clocks their shortest and longest latency to a register.
-proc print_figures {corner conditions} {
-    global compared_inputs compared_outputs compared_throughs compared_clocks
-    foreach pair $compared_inputs {
-        lassign $pair port clock
-        foreach {kind side} {setup max hold min} {
-            set end [worst_path $side -from [get_ports $port] -to [get_clocks $clock]]
-            set data [expr {[$end data_arrival_time] - [[lindex [get_property $end points] 0] arrival]}]
-            set latency [$end target_clk_delay]
-            set value [expr {$kind eq "setup" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
-            puts [format "figure %s %s %s %s %s %.2f" $corner $conditions $kind $port $clock [sta::time_sta_ui $value]]
-        }
-    }
-    foreach pair $compared_outputs {
-        lassign $pair port clock
-        foreach side {max min} {
-            set end ""
-            foreach path [find_timing_paths -rise_from [get_clocks $clock] -to [get_ports $port] -path_delay $side \
-                    -group_path_count 100 -endpoint_path_count 100 -sort_by_slack] {
-                if {![[get_property $path startpoint] is_top_level_port]} {
-                    set end $path
-                    break
+# Return the block's figure of one arc of a timing model, in ps
+# Setup and hold take the largest requirement over the paths from the input
+# edge to the clock's registers, as write_timing_model does; outputs the
+# longest or shortest arrival from the clock's rising edge through a
+# register; paths between ports their longest or shortest delay; and clocks
+# their latency. The block is timed as sign-off times it, with its derates.
+proc arc_figure {kind pin related edge} {
+    global latencies
+    set side [expr {$kind in {setup output_max through_max latency_max} ? "max" : "min"}]
+    set best ""
+    switch -glob $kind {
+        setup - hold {
+            foreach path [find_timing_paths -${edge}_from [get_ports $pin] -to [get_clocks $related] \
+                    -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+                if {[$path is_output_delay]} continue
+                set data [expr {[$path data_arrival_time] - [[lindex [get_property $path points] 0] arrival]}]
+                set latency [$path target_clk_delay]
+                set value [expr {$kind eq "setup" ? $data - $latency + [$path margin] : $latency - $data + [$path margin]}]
+                if {$best eq "" || $value > $best} {
+                    set best $value
                 }
             }
-            if {$end eq ""} {
-                error "no $side path from a register to $port"
+        }
+        output_max - output_min {
+            foreach path [find_timing_paths -rise_from [get_clocks $related] -${edge}_to [get_ports $pin] \
+                    -path_delay $side -group_path_count 100 -endpoint_path_count 100 -sort_by_slack] {
+                if {[[get_property $path startpoint] is_top_level_port]} continue
+                set value [$path data_arrival_time]
+                if {$best eq "" || ($side eq "max" ? $value > $best : $value < $best)} {
+                    set best $value
+                }
             }
-            puts [format "figure %s %s output_%s %s %s %.2f" $corner $conditions $side $port $clock \
-                [sta::time_sta_ui [$end data_arrival_time]]]
         }
-    }
-    foreach triple $compared_throughs {
-        lassign $triple from to
-        foreach side {max min} {
-            set end [lindex [find_timing_paths -from [get_ports $from] -to [get_ports $to] -path_delay $side] 0]
-            if {$end eq ""} {
-                error "no $side path from $from to $to"
+        through_max - through_min {
+            foreach path [find_timing_paths -from [get_ports $related] -${edge}_to [get_ports $pin] \
+                    -path_delay $side -group_path_count 10 -endpoint_path_count 10] {
+                set value [expr {[$path data_arrival_time] - [[lindex [get_property $path points] 0] arrival]}]
+                if {$best eq "" || ($side eq "max" ? $value > $best : $value < $best)} {
+                    set best $value
+                }
             }
-            set delay [expr {[$end data_arrival_time] - [[lindex [get_property $end points] 0] arrival]}]
-            puts [format "figure %s %s through_%s %s %s %.2f" $corner $conditions $side $to $from [sta::time_sta_ui $delay]]
+        }
+        latency_max - latency_min {
+            if {![info exists latencies($pin)]} {
+                set latencies($pin) [clock_latencies $pin]
+            }
+            return [lindex [dict get $latencies($pin) $edge] [expr {$side eq "max"}]]
+        }
+        default {
+            error "unknown figure kind $kind"
         }
     }
-    foreach clock $compared_clocks {
-        tee -quiet -variable text [list report_clock_latency -clock $clock -include_internal_latency -digits 3]
-        if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency} $text -> shortest longest]} {
-            error "cannot read the latency of $clock:\n$text"
-        }
-        puts [format "figure %s %s latency_min %s %s %.2f" $corner $conditions $clock $clock $shortest]
-        puts [format "figure %s %s latency_max %s %s %.2f" $corner $conditions $clock $clock $longest]
+    if {$best eq ""} {
+        error "the block has no $kind path for the $edge edge of $pin against $related"
     }
+    return [sta::time_sta_ui $best]
 }
 
 # Write the constraints of one mode
@@ -153,48 +158,105 @@ if {[info exists ::env(VIEW_SESSION)] && $::env(VIEW_SESSION) in {func shift}} {
     # The port drivers are left out, because write_timing_model counts them
     # into every arc, and the chip top's own cells drive the pins. The port
     # loads go apart: write_timing_model sets them aside, but parasitics
-    # reduced with them would still load the outputs.
+    # reduced with them would still load the outputs. The port delays go
+    # too, since the model's arcs count from the pins and the block is then
+    # timed against one clock at a time.
     if {$mode eq "func"} {
         set kept {}
         set loads {}
         set dropped 0
+        set delays 0
         foreach line [split $text \n] {
             if {[regexp {^\s*set_driving_cell\s} $line]} {
                 incr dropped
+            } elseif {[regexp {^\s*set_(input|output)_delay\s} $line]} {
+                incr delays
             } elseif {[regexp {^\s*set_load\s} $line]} {
                 lappend loads $line
             } else {
                 lappend kept $line
             }
         }
-        if {[regexp {set_driving_cell|set_load} [join $kept \n]]} {
-            error "a set_driving_cell or set_load of the written constraints spans lines or is nested"
+        if {[regexp {set_driving_cell|set_load|set_input_delay|set_output_delay} [join $kept \n]]} {
+            error "a port command of the written constraints spans lines or is nested"
         }
         set model [open $build/views_model.sdc w]
-        puts $model "# Generated by flow/views.tcl: the functional constraints without port drivers and loads"
+        puts $model "# Generated by flow/views.tcl: the functional constraints without port drivers, loads and delays"
         puts -nonewline $model [join $kept \n]
         close $model
         set model [open $build/views_loads.sdc w]
         puts $model "# Generated by flow/views.tcl: the port loads of the functional constraints"
         puts $model [join $loads \n]
         close $model
-        puts "wrote $build/views_model.sdc without $dropped set_driving_cell and [llength $loads] set_load commands"
+        puts "wrote $build/views_model.sdc without $dropped set_driving_cell, [llength $loads] set_load and $delays port delay commands"
     }
     exit
+}
+
+# Time every arc of a model, against one clock at a time
+# Ports are constrained from ideal edges of one clock, because a port
+# constrained against both clocks gives paths between them whose edges
+# shift the figures by a clock period. Paths between ports and latencies
+# are timed against the first clock.
+proc measure_arcs {nominal figures title} {
+    global root
+    set requests [split [string trim [exec python3 $root/flow/models.py arcs $nominal]] \n]
+    set first [get_name [lindex [all_clocks] 0]]
+    set measured {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set_input_delay 0 -clock $clock [all_inputs -no_clocks]
+        set_output_delay 0 -clock $clock [all_outputs]
+        foreach request $requests {
+            if {[llength $request] != 4} {
+                error "not an arc request: $request"
+            }
+            lassign $request kind pin related edge
+            set own [expr {$kind in {through_max through_min latency_max latency_min} ? $first : $related}]
+            if {$own eq $name} {
+                dict set measured $request [arc_figure {*}$request]
+            }
+        }
+        unset_input_delay -clock $clock [all_inputs -no_clocks]
+        unset_output_delay -clock $clock [all_outputs]
+    }
+    set file [open $figures w]
+    puts $file "# Generated by flow/views.tcl: $title"
+    foreach request $requests {
+        if {![dict exists $measured $request]} {
+            error "no clock times the arc $request"
+        }
+        puts $file [format "%s %.5f" $request [dict get $measured $request]]
+    }
+    close $file
+    puts "wrote $figures with [llength $requests] figures"
 }
 
 # Time the timing model of one corner as the chip top reads it
 # The block is one cell in a wrapper, with its abstract and its model, and
 # clocked from ideal edges at its pins.
+# A session reads the late model, the early model, or both as the top reads
+# them, with read_liberty -max and -min.
 if {[info exists ::env(VIEW_SESSION)] && [string match wrapper_* $::env(VIEW_SESSION)]} {
-    set corner [string range $::env(VIEW_SESSION) 8 end]
+    lassign [split $::env(VIEW_SESSION) _] - corner models
     read_lef $tech_lef
     read_lef $views/$design.lef
-    read_liberty $views/${design}_$corner.lib
+    switch $models {
+        max - min {
+            read_liberty $views/${design}_${corner}_$models.lib
+        }
+        both {
+            read_liberty -max $views/${design}_${corner}_max.lib
+            read_liberty -min $views/${design}_${corner}_min.lib
+        }
+        default {
+            error "unknown model session $::env(VIEW_SESSION)"
+        }
+    }
     read_verilog $build/views_wrapper.v
     link_design ${design}_wrapper
 
-    # Clock the pins and constrain the compared ports
+    # Clock the pins
     set file [open $build/views_model.sdc r]
     foreach line [split [read $file] \n] {
         if {[regexp {^create_clock\s} $line]} {
@@ -203,50 +265,46 @@ if {[info exists ::env(VIEW_SESSION)] && [string match wrapper_* $::env(VIEW_SES
     }
     close $file
     set_propagated_clock [all_clocks]
-    foreach pair $compared_inputs {
-        set_input_delay 0 -clock [lindex $pair 1] -add_delay [get_ports [lindex $pair 0]]
-    }
-    foreach pair [concat $compared_outputs [lmap triple $compared_throughs {lrange $triple 1 2}]] {
-        set_output_delay 0 -clock [lindex $pair 1] -add_delay [get_ports [lindex $pair 0]]
-    }
     read_constraints $build/views_loads.sdc
 
-    # Measure the model
-    print_figures $corner model
+    # Measure the models
+    measure_arcs $build/views_nominal_$corner.lib $build/views_figures_${corner}_$models.txt \
+        "the figures of the arcs of ${design}_${corner}, timed in the wrapper with the $models models"
     exit
 }
 
-# Write the timing model of one corner
+# Write the nominal timing model of one corner, and the block's figures
 # Each corner gets a session of its own, because with two corners loaded the
 # fast model takes clock-to-output times from the slow one. The model is
-# timed first, before any port load has reached the reduced parasitics.
+# written first, before any port load has reached the reduced parasitics.
+# write_timing_model sets the derates aside, so this model is nominal: the
+# session then times each of its arcs on the block as sign-off does, with
+# the derates, and flow/models.py writes the late and early models from the
+# two.
 if {[info exists ::env(VIEW_SESSION)]} {
     set corner $::env(VIEW_SESSION)
     open_corner $corner
     read_constraints $build/views_model.sdc
     time_as_signoff
-    write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-    set file [open $views/${design}_$corner.lib r]
+    set nominal $build/views_nominal_$corner.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $nominal
+    set file [open $nominal r]
     set text [read $file]
     close $file
-    set file [open $views/${design}_$corner.lib w]
+    set file [open $nominal w]
     puts $file "/* Generated by flow/views.tcl (make views) from the final database and"
-    puts $file "   constraints/${design}_func.sdc without port drivers: the timing model of"
-    puts $file "   $design at the [string toupper $corner] corner. Rebuild it rather than edit it. */"
+    puts $file "   constraints/${design}_func.sdc without port drivers: the nominal timing"
+    puts $file "   model of $design at the [string toupper $corner] corner, without derates. */"
     puts -nonewline $file $text
     close $file
-    puts "wrote $views/${design}_$corner.lib"
+    puts "wrote $nominal"
 
     # Load the outputs and read the parasitics again
     read_constraints $build/views_loads.sdc
     read_spef $views/${design}_$corner.spef
 
-    # Measure the block with its derates and without
-    # write_timing_model sets the derates aside, so the nominal figures are
-    # the ones that the model should give.
-    print_figures $corner derated
-    unset_timing_derate
-    print_figures $corner nominal
+    # Time every arc of the model on the block
+    measure_arcs $nominal $build/views_figures_$corner.txt "the derated figures of the arcs of [file tail $nominal]"
     exit
 }
 
@@ -434,51 +492,96 @@ proc session_output {name channel} {
     }
 }
 
-# Write the constraints of both modes, then the timing models
+# Write the constraints of both modes, then the nominal models and figures
 foreach corner {ss ff} {
-    file delete -force $views/${design}_$corner.lib
+    foreach file [concat [list $views/${design}_$corner.lib $build/views_nominal_$corner.lib] \
+            [glob -nocomplain $views/${design}_${corner}_*.lib $build/views_figures_${corner}*.txt]] {
+        file delete -force $file
+    }
 }
 run_sessions {func shift}
 run_sessions {ss ff}
 
+# Write the late and early models of each corner
+foreach corner {ss ff} {
+    puts [exec python3 $root/flow/models.py write $build/views_nominal_$corner.lib $build/views_figures_$corner.txt \
+        $build/views_loads.sdc $views/${design}_${corner}_max.lib $views/${design}_${corner}_min.lib]
+}
+
 # Stop on a model without its pins
 set ports [llength [$block getBTerms]]
 foreach corner {ss ff} {
-    set file [open $views/${design}_$corner.lib r]
-    set text [read $file]
-    close $file
-    set pins [regexp -all {\n\s*pin\s*\(} $text]
-    set buses [regexp -all {\n\s*bus\s*\(} $text]
-    puts "${design}_$corner.lib: $pins pins and $buses buses for $ports ports"
-    if {![regexp "cell \\(\"?$design\"?\\)" $text] || !$pins} {
-        error "${design}_$corner.lib has no cell $design with pins"
+    foreach side {max min} {
+        set name ${design}_${corner}_$side.lib
+        set file [open $views/$name r]
+        set text [read $file]
+        close $file
+        set pins [regexp -all {\n\s*pin\s*\(} $text]
+        set buses [regexp -all {\n\s*bus\s*\(} $text]
+        puts "$name: $pins pins and $buses buses for $ports ports"
+        if {![regexp "cell \\(\"?$design\"?\\)" $text] || !$pins} {
+            error "$name has no cell $design with pins"
+        }
     }
 }
 
-# Time the models in the wrapper
-run_sessions {wrapper_ss wrapper_ff}
+# Time the models in the wrapper: each alone, and both as the top reads them
+run_sessions {wrapper_ss_max wrapper_ss_min wrapper_ss_both wrapper_ff_max wrapper_ff_min wrapper_ff_both}
 
-# Collect the figures of the sessions
-set figures {}
-foreach line $printed {
-    if {[regexp {^figure (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> corner conditions kind port clock value]} {
-        dict set figures [list $corner $kind $port] related $clock
-        dict set figures [list $corner $kind $port] $conditions $value
+# Read the figures of the block and of the models
+proc read_figures {path} {
+    set figures {}
+    set file [open $path r]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> kind pin related edge value]} {
+            dict set figures [list $kind $pin $related $edge] $value
+        }
     }
+    close $file
+    return $figures
+}
+foreach corner {ss ff} {
+    set figures($corner,derated) [read_figures $build/views_figures_$corner.txt]
+    foreach models {max min both} {
+        set figures($corner,$models) [read_figures $build/views_figures_${corner}_$models.txt]
+    }
+}
+
+# Return the figure of a compared port, the worse of its two edges
+proc port_figure {set kind pin related} {
+    upvar figures figures
+    set values {}
+    foreach edge [expr {$kind in {latency_min latency_max} ? "rise" : "rise fall"}] {
+        set key [list $kind $pin $related $edge]
+        if {[dict exists $figures($set) $key]} {
+            lappend values [dict get $figures($set) $key]
+        }
+    }
+    if {![llength $values]} {
+        error "no $kind figure of $pin against $related in $set"
+    }
+    return [tcl::mathfunc::[expr {$kind in {output_min through_min} ? "min" : "max"}] {*}$values]
 }
 
 # Compare the models with the block
+# A late figure (setup, longest output and through path, late latency) is
+# judged in the late model and in both, an early figure in the early model
+# and in both.
 set report [open $views/${design}_models.rpt w]
 puts $report "Timing models against the flat block"
 puts $report "Generated by flow/views.tcl from [file normalize $build/final.odb]"
 puts $report ""
-puts $report "Times are in ps at the block's pins. The model column times each model as"
+puts $report "Times are in ps at the block's pins. The block is timed flat from the"
+puts $report "functional constraints without port drivers, with clocks propagated,"
+puts $report "parasitics extracted and the constraints' derates, as sign-off times it."
+puts $report "Outputs carry the constraints' loads. Each model column times a model as"
 puts $report "one cell in a wrapper with its abstract, clocked from ideal edges at its"
-puts $report "pins. The block is timed flat from the functional constraints without port"
-puts $report "drivers, with clocks propagated and parasitics extracted: nominal, as"
-puts $report "write_timing_model times it, and with the constraints' derates, as sign-off"
-puts $report "times it. Outputs carry the constraints' loads. A model output has one"
-puts $report "clock-to-output table, which serves its longest and shortest path."
+puts $report "pins: the late model alone, the early model alone, and both read as the"
+puts $report "chip top reads them (read_liberty -max late, -min early). A late figure"
+puts $report "is judged in the late model and in both, an early one in the early model"
+puts $report "and in both; the judged differences are marked with '*', and none may"
+puts $report "exceed $model_tolerance ps. Setup and hold are the worse of the two"
+puts $report "edges, and latencies those of the rising edge."
 puts $report ""
 foreach line $printed {
     if {[regexp {^slack (\S+) (\S+) (\S+)$} $line -> mode side value]} {
@@ -486,33 +589,66 @@ foreach line $printed {
     }
 }
 puts $report ""
-puts $report [format "%-6s %-12s %-16s %-8s %9s %9s %7s %9s %7s" \
-    corner figure port related model nominal diff derated diff]
+puts $report [format "%-6s %-12s %-16s %-8s %9s %9s %8s %9s %8s %9s %8s" \
+    corner figure port related derated late diff early diff both diff]
+set worst 0.0
+set worst_row ""
 foreach corner {ss ff} {
     set rows {}
     foreach pair $compared_inputs {
-        lappend rows setup [lindex $pair 0] hold [lindex $pair 0]
+        lassign $pair port clock
+        lappend rows [list setup $port $clock] [list hold $port $clock]
     }
     foreach pair $compared_outputs {
-        lappend rows output_max [lindex $pair 0] output_min [lindex $pair 0]
+        lassign $pair port clock
+        lappend rows [list output_max $port $clock] [list output_min $port $clock]
     }
     foreach triple $compared_throughs {
-        lappend rows through_max [lindex $triple 1] through_min [lindex $triple 1]
+        lassign $triple from to
+        lappend rows [list through_max $to $from] [list through_min $to $from]
     }
     foreach clock $compared_clocks {
-        lappend rows latency_min $clock latency_max $clock
+        lappend rows [list latency_min $clock $clock] [list latency_max $clock $clock]
     }
-    foreach {kind port} $rows {
-        set key [list $corner $kind $port]
-        foreach conditions {model nominal derated} {
-            if {![dict exists $figures $key $conditions]} {
-                error "no $conditions $kind figure of $port at $corner"
+    foreach row $rows {
+        lassign $row kind port related
+        set derated [port_figure $corner,derated $kind $port $related]
+        set late [expr {$kind in {setup output_max through_max latency_max}}]
+        set cells {}
+        foreach models {max min both} {
+            set value [port_figure $corner,$models $kind $port $related]
+            set diff [expr {$value - $derated}]
+            set judged [expr {$models eq "both" || ($late ? $models eq "max" : $models eq "min")}]
+            lappend cells [format %9.1f $value] [format %7.1f%s $diff [expr {$judged ? "*" : " "}]]
+            if {$judged && abs($diff) > abs($worst)} {
+                set worst $diff
+                set worst_row "$corner $kind $port ([dict get {max late min early both both} $models])"
             }
-            set $conditions [dict get $figures $key $conditions]
         }
-        puts $report [format "%-6s %-12s %-16s %-8s %9.1f %9.1f %7.1f %9.1f %7.1f" $corner $kind $port \
-            [dict get $figures $key related] $model $nominal [expr {$model - $nominal}] $derated [expr {$model - $derated}]]
+        puts $report [format "%-6s %-12s %-16s %-8s %9.1f %s" $corner $kind $port $related $derated [join $cells " "]]
     }
+}
+puts $report ""
+puts $report [format "largest judged difference at the compared ports %.1f ps, at %s (limit %.1f ps)" \
+    $worst $worst_row $model_tolerance]
+
+# Compare every arc of the models
+set failed {}
+foreach corner {ss ff} {
+    puts $report ""
+    puts $report "Every arc of the [string toupper $corner] models (flow/models.py compare):"
+    set arguments [list $model_tolerance $build/views_figures_$corner.txt]
+    foreach models {max min both} {
+        lappend arguments $build/views_figures_${corner}_$models.txt
+    }
+    if {[catch {exec python3 $root/flow/models.py compare {*}$arguments} text]} {
+        lappend failed $corner
+    }
+    puts $report $text
 }
 close $report
 puts [exec cat $views/${design}_models.rpt]
+if {abs($worst) > $model_tolerance || [llength $failed]} {
+    error [format "the timing models differ from the block by over %.1f ps (compared ports: %.1f ps at %s; every arc: %s)" \
+        $model_tolerance $worst $worst_row [expr {[llength $failed] ? "[join $failed { and }] failed" : "passed"}]]
+}
