@@ -168,6 +168,16 @@ ci:
 ci-sources:
 	$(SIGNOFF) run signoff/naryn_spo.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
+# Hold cells by the class of path that they repair
+# Set HOLD_BASE to count only the cells that are not in an earlier database.
+HOLD_ODB ?= $(BUILD)/final.odb
+HOLD_BASE ?=
+hold-attribution:
+	@mkdir -p $(BUILD)
+	@ODB=$(HOLD_ODB) BASE_ODB=$(HOLD_BASE) THREADS=2 $(RUN_OWN) -threads 2 -log $(BUILD)/hold_attribution.log \
+		scripts/hold_attribution.tcl > /dev/null; \
+	status=$$?; grep -v $(OWN_QUIET) $(BUILD)/hold_attribution.log; exit $$status
+
 # The late and early timing models of the views stage, on a test case
 models-test:
 	python3 tests/models_test.py
@@ -191,7 +201,7 @@ OWN_CASES = $(BUILD)/own/cases
 RUN_OWN = $(OPENROAD) -exit -no_init
 OWN_QUIET = '^\[INFO\|^OpenROAD \|^Features\|licensed\|STA-1111\|STA-1140'
 
-.PHONY: $(OWN_CHECKS) own-checks own-checks-bad formal-mutants bench-probes bench-probes-bad
+.PHONY: $(OWN_CHECKS) own-checks own-checks-bad formal-mutants bench-probes bench-probes-bad hold-attribution
 
 scan-flush:
 	@mkdir -p $(BUILD)
@@ -276,6 +286,7 @@ BAD_CLOCK_REPORT = $(BAD_ODB) SPEF= $(RUN_OWN) -threads 1 scripts/clock_report.t
 BAD_LEAKAGE = BUILD=$(OWN_CASES) ODB=$(OWN_CASES)/stray_cell.odb THREADS=1 $(RUN_OWN) -threads 1 scripts/leakage.tcl
 BAD_ABSTRACT = scripts/check_lef.py tests/cases/abstract_bad.lef
 BAD_FLOORPLAN = $(BAD_ODB) $(RUN_OWN) -threads 1 scripts/check_floorplan.tcl
+BAD_HOLD = BUILD=$(OWN_CASES) ODB=$(OWN_CASES)/hold_attribution_bad.odb THREADS=1 $(RUN_OWN) -threads 1 scripts/hold_attribution.tcl
 MODEL_CASE = tests/cases/models
 BAD_MODELS_COMPARE = python3 flow/models.py compare 2.0 $(MODEL_CASE)_figures.txt $(MODEL_CASE)_figures.txt \
 	$(MODEL_CASE)_figures.txt $(MODEL_CASE)_figures_off.txt
@@ -286,6 +297,7 @@ own-checks-bad:
 	@mkdir -p $(OWN_CASES)
 	ODB=$(OWN_CASES)/tiny.odb THREADS=1 $(RUN_OWN) -threads 1 tests/cases/tiny_odb.tcl > $(OWN_CASES)/tiny_odb.log
 	ODB=$(OWN_CASES)/tiny.odb STRAY_ODB=$(OWN_CASES)/stray_cell.odb $(RUN_OWN) -threads 1 tests/cases/stray_cell_odb.tcl > $(OWN_CASES)/stray_cell_odb.log
+	BUILD=$(OWN_CASES) ODB=$(OWN_CASES)/tiny.odb THREADS=1 $(RUN_OWN) -threads 1 tests/cases/hold_attribution_bad.tcl > $(OWN_CASES)/hold_attribution_bad.log
 	$(call expect_miss,scan-flush,chain +5 .*first miss,$(BAD_SCAN_FLUSH))
 	$(call expect_miss,reset-sim,dec_valid is x,$(BAD_RESET_SIM))
 	$(call expect_miss,vt-mix,FAIL vt_mix SLVT,$(BAD_VT_MIX))
@@ -294,6 +306,7 @@ own-checks-bad:
 	$(call expect_miss,leakage,FAIL leakage 1 cells of no known flavour,$(BAD_LEAKAGE))
 	$(call expect_miss,abstract,FAIL check_lef reserved M7 track at 0.4 um is covered,$(BAD_ABSTRACT))
 	$(call expect_miss,check-floorplan,FAIL die 12.000 x 12.000 um,$(BAD_FLOORPLAN))
+	$(call expect_miss,hold-attribution,FAIL hold_attribution 1 hold cells could not be classified,$(BAD_HOLD))
 	$(call expect_miss,models-compare,largest judged difference 3.00 ps,$(BAD_MODELS_COMPARE))
 	$(call expect_miss,models-write,no figure for through_min dout,$(BAD_MODELS_WRITE))
 	@echo "every own check failed on its bad input"
