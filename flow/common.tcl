@@ -137,3 +137,52 @@ proc macro_placement_errors {} {
     }
     return $errors
 }
+
+# Mirror cells for wire length in a session of its own
+# optimize_mirroring, run in the session that placed and repaired the cells,
+# mirrored different cells in two runs of the tree stage from byte-equal
+# databases, while a freshly read database mirrors the same way every time.
+# The stage therefore writes its legalized database, a child session mirrors
+# it, and the stage turns the same cells by name.
+proc mirror_cells {stem} {
+    global build threads root
+    set block [ord::get_db_block]
+    set legal $build/$stem.legal.odb
+    set list $build/$stem.mirror.txt
+    write_db $legal
+    file delete -force $list
+    set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+    set ::env(MIRROR_ODB) $legal
+    set ::env(MIRROR_LIST) $list
+    exec $openroad -exit -no_init -threads $threads -log $build/$stem.mirror.log $root/flow/mirror.tcl 2>@1
+    unset ::env(MIRROR_ODB) ::env(MIRROR_LIST)
+
+    # Turn the listed cells in place
+    # The origin moves with the orientation, and the cell's corner stays.
+    set file [open $list r]
+    set count 0
+    foreach line [split [string trim [read $file]] \n] {
+        if {[llength $line] != 6} {
+            error "not a mirrored cell: $line"
+        }
+        lassign $line name orient x y corner_x corner_y
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "the mirrored cell $name is not in the block"
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] != $corner_x || [$box yMin] != $corner_y} {
+            error "$name stands at [$box xMin] [$box yMin], not at $corner_x $corner_y"
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        set box [$inst getBBox]
+        if {[$box xMin] != $corner_x || [$box yMin] != $corner_y} {
+            error "$name moved to [$box xMin] [$box yMin] when turned to $orient"
+        }
+        incr count
+    }
+    close $file
+    file delete $legal
+    puts "mirrored $count cells in a session of its own"
+}

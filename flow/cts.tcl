@@ -541,7 +541,7 @@ set hold_buffers [expr {[llength [$block getInsts]] - $hold_before}]
 
 # Legalize
 detailed_placement
-optimize_mirroring
+mirror_cells cts
 check_placement -verbose
 global_connect
 check_supplies

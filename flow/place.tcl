@@ -27,7 +27,7 @@ set_dont_use $slvt_cells
 
 # Legalize
 detailed_placement
-optimize_mirroring
+mirror_cells place
 check_placement -verbose
 
 # Connect the new cells to the grid
