@@ -125,6 +125,8 @@ after detailed routing. The area is the die.
 Records
 -------
 
+* Hold cells of release 1.0 by the class of path they repair:
+  ``hold_attribution.rst``.
 * Release 1.0 build, the ECO's report path fixed, sign-off and release run
   (trial-10): ``trial10.rst``.
 
