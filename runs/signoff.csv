@@ -5,10 +5,10 @@ naryn_spo,core_area_um2,49119.4
 naryn_spo,die_area_um2,51106
 naryn_spo,excepted_endpoints,0
 naryn_spo,exceptions,2
-naryn_spo,hold_slack_ns,0.003733
+naryn_spo,hold_slack_ns,0.004118
 naryn_spo,period_ns,1.004
-naryn_spo,power_mw,74.2718
-naryn_spo,setup_slack_ns,0.023266
+naryn_spo,power_mw,74.2845
+naryn_spo,setup_slack_ns,0.022402
 naryn_spo,synth_cells,65997
 naryn_spo,timed_endpoints,69384
-naryn_spo,wire_length_um,567474
+naryn_spo,wire_length_um,567422
