@@ -4,8 +4,8 @@ Naryn-SPO integration notes
 These notes give what the chip top needs to place, power, clock and time
 ``naryn_spo``, and what the block assumes of the top. The ports and
 registers are in the Naryn-SPO interface specification. The power, IR and
-clock figures come from the release build, trial-10 (commit ``f18570b``,
-``runs/trial10.rst``): its sign-off run and its own clock report and
+clock figures come from the release 1.0.1 build, trial-11 (commit ``28b8d71``,
+``runs/trial11.rst``): its sign-off run and its own clock report and
 leakage script on the final database.
 
 Outline and pins
@@ -62,23 +62,23 @@ so that both trees reach the crossing registers at about the same time.
      - sinks
    * - ``clk``
      - SS
-     - 406.9 / 460.8 / 522.1
+     - 406.1 / 460.0 / 520.0
      - 16,146
    * - ``clk``
      - FF
-     - 211.8 / 246.0 / 288.8
+     - 211.6 / 245.5 / 287.2
      - 16,146
    * - ``aclk``
      - SS
-     - 468.3 / 471.2 / 474.8
+     - 469.0 / 471.7 / 473.9
      - 376
    * - ``aclk``
      - FF
-     - 248.4 / 251.0 / 253.7
+     - 248.9 / 251.3 / 253.1
      - 376
 
-At the crossing registers the mean ``clk`` insertion is 14.6 ps below the
-mean ``aclk`` insertion at SS and 4.4 ps below it at FF, against a limit of
+At the crossing registers the mean ``clk`` insertion is 15.7 ps below the
+mean ``aclk`` insertion at SS and 5.1 ps below it at FF, against a limit of
 30 ps, with extracted parasitics. The
 top's clock tree should balance the two ports to the block's mean
 insertion, since the Liberty models carry these latencies.
@@ -130,17 +130,50 @@ Port budgets
 Budgets count from the mean clock arrival at the block's registers. Inputs
 are assumed to be driven by ``BUFx2_ASAP7_75t_R`` and outputs to see 4 fF.
 
-The Liberty models (SS and FF) are written from constraints without port
-drivers or loads, one corner a session. Their input setup and hold, clock
-to output and clock latency agree with the block's own timing under the
-same conditions to within 2 ps, and the views stage writes that comparison
-next to the models. The models carry no on-chip variation derate, so, in
-trial-10's comparison, they read 18 to 65 ps better at SS and 11 to 35 ps
-better at FF than the block's derated timing at its pins. Add that margin
-at the top. Each output has one clock-to-output arc, taken from its longest
-path, so the shortest path of an output is 8 to 31 ps longer in the model
-than in the block (and the ``aresetn`` to ``s_axi_arready`` path 11 ps at
-SS), which is optimistic for hold at the top.
+Timing models
+-------------
+
+The block comes with a late and an early Liberty model at each corner, all
+of one cell ``naryn_spo``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - read with
+     - serves
+   * - ``views/naryn_spo_ss_max.lib``
+     - ``read_liberty -corner ss -max``
+     - setup at SS: input setup, the longest clock-to-output and
+       through delays, the late clock latency
+   * - ``views/naryn_spo_ss_min.lib``
+     - ``read_liberty -corner ss -min``
+     - hold at SS: input hold, the shortest clock-to-output and through
+       delays, the early clock latency
+   * - ``views/naryn_spo_ff_max.lib``
+     - ``read_liberty -corner ff -max``
+     - setup at FF
+   * - ``views/naryn_spo_ff_min.lib``
+     - ``read_liberty -corner ff -min``
+     - hold at FF
+
+Read both models of a corner into that corner, and check setup and hold at
+both corners, as the block's own sign-off does. Each model also carries the
+setup and hold checks and both clock latencies, so a tool that reads only
+one of them still times the checks correctly, but only the early model
+gives the shortest paths out of the block.
+
+The models are derived from the block's derated timing: 5% of on-chip
+variation on every cell and net, 10% on the SRAMs, extracted parasitics and
+propagated clocks, with the inputs undriven and the outputs loaded with
+4 fF. The views stage times every arc of both models in a wrapper and
+stops if any differs from the block by more than 2 ps. In trial-11 all
+1,876 arcs of each corner agreed to 0.0 ps. The top must not
+derate the block's arcs again. In OpenSTA a cell derate of 1.0 on the
+models' cell (``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0``
+on ``[get_lib_cells naryn_spo_*/naryn_spo]``) takes precedence over a global
+derate; this was not tried at a top. The models carry no clock
+uncertainty, which the top sets on its clocks as usual.
 
 Routing and supplies
 --------------------
@@ -163,14 +196,14 @@ runs between feeds and a larger drop inside the block.
 
    * - figure
      - value
-   * - workload power at TT (trial-10 sign-off run)
+   * - workload power at TT (trial-11 sign-off run)
      - 74.3 mW (estimate)
-   * - static IR drop inside the block, VDD (trial-10 sign-off run)
+   * - static IR drop inside the block, VDD (trial-11 sign-off run)
      - 1.32% (9.2 mV)
-   * - static IR drop inside the block, VSS (trial-10 sign-off run)
+   * - static IR drop inside the block, VSS (trial-11 sign-off run)
      - 1.10% (7.7 mV)
-   * - leakage at TT (0.7 V, 25 C), final database (trial-10)
-     - 1,043 uW, of which 1,031 uW in the SRAMs and 11.9 uW in standard
+   * - leakage at TT (0.7 V, 25 C), final database (trial-11)
+     - 1,044 uW, of which 1,031 uW in the SRAMs and 12.4 uW in standard
        cells
 
 The block's static IR limit of 2% per rail is measured from those feed

@@ -121,9 +121,22 @@ after detailed routing. The area is the die.
      - 0
      - 0
      - 284.6 x 179.6
+   * - trial-11, release 1.0.1
+     - ``28b8d71`` from a fresh clone; release run on ``0798f2d``
+     - sign-off, ``SIGNOFF PASS`` with ``--release``
+     - +22.4
+     - 0
+     - +4.1 (FF), +5.7 (SS)
+     - 0
+     - 0
+     - 284.6 x 179.6
 
 Records
 -------
+
+* Release 1.0.1 build, the tree stage's mirroring made repeatable, late and
+  early timing models, sign-off and release run (trial-11):
+  ``trial11.rst``.
 
 * Hold cells of release 1.0 by the class of path they repair:
   ``hold_attribution.rst``.
