@@ -97,32 +97,121 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend lengths [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
 }
 
-# Pick the chain whose strip holds the register block
-set clk_xs [lsort -integer [lmap flop [concat $clk_flops $aclk_flops] {lindex [center $flop] 0}]]
-set aclk_x 0
-foreach flop $aclk_flops {
-    incr aclk_x [lindex [center $flop] 0]
-}
-set aclk_x [expr {$aclk_x / max(1, [llength $aclk_flops])}]
-set aclk_chain [expr {min($chains - 1, [lsearch -bisect -integer $clk_xs $aclk_x] * $chains / $total)}]
-if {[lindex $lengths $aclk_chain] <= [llength $aclk_flops]} {
-    error "chain $aclk_chain is too short for [llength $aclk_flops] aclk flops"
+# Return the clock gate of a flop, or the port of an ungated one
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach term [$net getBTerms] {
+            return [$term getName]
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set term [$driver findITerm A]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            break
+        }
+        set net [$term getNet]
+    }
+    error "no clock gate or port found for [$inst getName]"
 }
 
-# Cut the clk flops into strips from west to east
-set sorted [lsort -integer -index 0 [lmap flop $clk_flops {list [lindex [center $flop] 0] $flop}]]
-set band [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set orders {}
-set start 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set count [lindex $lengths $chain]
-    if {$chain == $aclk_chain} {
-        set count [expr {$count - [llength $aclk_flops]}]
-    }
-    set strip [lmap item [lrange $sorted $start [expr {$start + $count - 1}]] {lindex $item 1}]
-    incr start $count
-    lappend orders [serpentine $strip $band]
+# Stream the clk flops gate by gate
+# Flops behind different clock gates hang on branches of the tree that are
+# balanced only coarsely, and the scan link between two of them is a short
+# path across that skew: in release 1.0, 1,961 of 4,252 such links needed
+# hold cells, against 65 of 3,128 links behind one gate. The flops of each
+# gate therefore follow one another, gates from west to east by their mean
+# x, and each gate's flops from west to east, so that a gate that fills
+# more than a chain is cut into strips.
+set gates [dict create]
+foreach flop $clk_flops {
+    dict lappend gates [clock_gate $flop] $flop
 }
+set gate_order {}
+dict for {gate flops} $gates {
+    set xs [lmap flop $flops {lindex [center $flop] 0}]
+    lappend gate_order [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $gate]
+}
+set stream {}
+foreach item [lsort -real -index 0 $gate_order] {
+    set gate [lindex $item 1]
+    set flops [lsort -integer -index 0 [lmap flop [dict get $gates $gate] {list [lindex [center $flop] 0] $flop}]]
+    foreach item $flops {
+        lappend stream [list $gate [lindex $item 1]]
+    }
+}
+puts "clk flops behind [dict size $gates] gates and ports"
+
+# Return the band height of a serpentine over a part of a chain
+# A serpentine over N flops in a W x H box runs about W H / h along its bands
+# and N h / 3 across them, which is shortest at h = sqrt(3 W H / N). The band
+# is rounded to a whole number of three-row bands.
+proc part_band {flops rows} {
+    set xs [lmap flop $flops {lindex [center $flop] 0}]
+    set ys [lmap flop $flops {lindex [center $flop] 1}]
+    set area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * \
+        ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set height [expr {sqrt(3.0 * $area / [llength $flops])}]
+    return [expr {max(1, round($height / $rows)) * $rows}]
+}
+
+# Return the chains' orders with a given chain shortened for the aclk flops
+# Each chain takes the next flops of the stream and orders each gate's part
+# by a serpentine of its own.
+proc chain_orders {stream lengths aclk_chain aclk_count band} {
+    set orders {}
+    set start 0
+    for {set chain 0} {$chain < [llength $lengths]} {incr chain} {
+        set count [lindex $lengths $chain]
+        if {$chain == $aclk_chain} {
+            set count [expr {$count - $aclk_count}]
+        }
+        set parts [dict create]
+        foreach item [lrange $stream $start [expr {$start + $count - 1}]] {
+            dict lappend parts [lindex $item 0] [lindex $item 1]
+        }
+        incr start $count
+        set order {}
+        dict for {gate flops} $parts {
+            lappend order {*}[serpentine $flops [part_band $flops $band]]
+        }
+        lappend orders $order
+    }
+    return $orders
+}
+
+# Pick the chain that ends nearest the aclk flops
+set band [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set aclk_order [serpentine $aclk_flops $band]
+set first_aclk [lindex $aclk_order 0]
+lassign [center $first_aclk] x1 y1
+set aclk_chain -1
+for {set chain 0} {$chain < $chains} {incr chain} {
+    if {[lindex $lengths $chain] <= [llength $aclk_flops]} continue
+    set trial [chain_orders $stream $lengths $chain [llength $aclk_flops] $band]
+    lassign [center [lindex [lindex $trial $chain] end]] x0 y0
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$aclk_chain < 0 || $distance < $best_distance} {
+        set aclk_chain $chain
+        set best_distance $distance
+        set orders $trial
+    }
+}
+if {$aclk_chain < 0} {
+    error "no chain is long enough for [llength $aclk_flops] aclk flops"
+}
+puts [format "aclk flops on chain %d, %.1f um from its last clk flop" $aclk_chain \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 
 # Disconnect the scan inputs from the tie cell
 set tie_net [$block findNet scan_tie_low]
@@ -137,8 +226,6 @@ foreach flop [concat $clk_flops $aclk_flops] {
 # can't race the shift, and the aclk flop still sees the new bit half a
 # period before its next rising edge.
 set last_clk [lindex [lindex $orders $aclk_chain] end]
-set aclk_order [serpentine $aclk_flops $band]
-set first_aclk [lindex $aclk_order 0]
 set lockup [odb::dbInst_create $block [$db findMaster $lockup_master] scan_lockup]
 [$lockup findITerm CLK] connect [[$last_clk findITerm CLK] getNet]
 lassign [center $last_clk] x0 y0
@@ -290,11 +377,14 @@ proc reaches_port {net port} {
 # Check the chains by walking them
 set summary [open $build/stitch.rpt w]
 set walked 0
+set gate_changes 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set flops 0
     set latches 0
     set clocks {}
+    set gate ""
+    set changes 0
     while {[set term [scan_load $net]] ne ""} {
         set inst [$term getInst]
         if {[$inst getName] eq "scan_lockup"} {
@@ -303,18 +393,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         } else {
             incr flops
             dict set clocks [clock_source [[$inst findITerm CLK] getNet]] 1
+            set next_gate [clock_gate $inst]
+            if {$gate ne "" && $next_gate ne $gate} {
+                incr changes
+            }
+            set gate $next_gate
             set net [[$inst findITerm QN] getNet]
         }
     }
+    incr gate_changes $changes
     set ends [reaches_port $net "scan_out\[$chain\]"]
-    puts $summary [format "chain %2d  %4d flops  %d lockup  clocks %-9s  %s" $chain $flops $latches \
-        [join [dict keys $clocks] ,] [expr {$ends ? "ends at scan_out\[$chain\]" : "BROKEN"}]]
+    puts $summary [format "chain %2d  %4d flops  %d lockup  %3d gate changes  clocks %-9s  %s" $chain $flops $latches \
+        $changes [join [dict keys $clocks] ,] [expr {$ends ? "ends at scan_out\[$chain\]" : "BROKEN"}]]
     if {!$ends || $flops != [lindex $lengths $chain]} {
         error "chain $chain is broken after $flops flops"
     }
     incr walked $flops
 }
-puts $summary "total     $walked flops of $total"
+puts $summary "total     $walked flops of $total, $gate_changes links between clock gates"
 close $summary
 puts [exec cat $build/stitch.rpt]
 if {$walked != $total} {
