@@ -533,7 +533,9 @@ set_dont_use $slvt_cells
 # Repair hold with RVT buffers
 set hold_before [llength [$block getInsts]]
 set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_delay_cells
 unset_dont_use {*_ASAP7_75t_L}
 set_dont_use $dont_use_repair
 set_dont_use $slvt_cells

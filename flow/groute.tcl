@@ -72,7 +72,9 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -skip_pin_swap
 set repair_before [llength [$block getInsts]]
 set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use $hold_delay_cells
 unset_dont_use {*_ASAP7_75t_L}
 set_dont_use $dont_use_repair
 set hold_buffers [expr {[llength [$block getInsts]] - $repair_before}]
@@ -80,6 +82,21 @@ detailed_placement
 check_placement -verbose
 global_connect
 check_supplies
+tee -variable messages [list global_route -end_incremental -verbose -allow_congestion \
+    -congestion_report_file $build/groute_congestion.rpt]
+estimate_parasitics -global_routing
+
+# Repair the setup that hold repair took
+# Hold repair keeps setup on its own estimates, but a weak hold delay cell
+# that legalization leaves at the far end of a long wire from its load can
+# still miss setup on the routed estimates. Buffer removal is left out, so
+# that the hold cells stay.
+set setup_before [lindex [corner_slacks ss] 0]
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
+detailed_placement
+check_placement -verbose
+global_connect
 tee -variable messages [list global_route -end_incremental -verbose -allow_congestion \
     -congestion_report_file $build/groute_congestion.rpt]
 estimate_parasitics -global_routing
@@ -118,6 +135,7 @@ foreach {pass text} [list first $first_messages incremental $messages] {
     }
 }
 puts $report "hold repair cells  $hold_buffers"
+puts $report [format "setup WNS at SS before the second setup repair %.1f ps" $setup_before]
 puts $report "                   setup WNS   setup TNS    hold WNS    hold TNS (ps)"
 dict for {corner figures} $before {
     puts $report [format "%-18s %9.1f %11.1f %11.1f %11.1f" "$corner before repair" {*}$figures]

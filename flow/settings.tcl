@@ -118,8 +118,19 @@ set supply_pitch_tracks 42
 set place_density 0.62
 set dont_use_repair {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set slvt_cells {*_ASAP7_75t_SL}
+# The kit's hold delay cells, which the *xp* pattern bars elsewhere, serve
+# hold repair in RVT
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Repair margins at global route, in percent of the limits and in ps
 set route_slew_margin 15
 set route_cap_margin 15
 set route_hold_margin 12
+
+# Targets after routing
+# The ECO and the leakage recovery keep signal slews 5% under the kit's
+# 320 ps limit and hold 5 ps above zero at every corner, so that a rebuild
+# that routes a little differently still passes, and a chip top timed flat
+# keeps the hold margin that the integration notes count on.
+set slew_target [expr {0.95 * 320}]
+set hold_target 5.0
