@@ -8,10 +8,10 @@ set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build
 set stem [file rootname $output]
 
 # Targets
-# Hold keeps a small margin for the rerouted nets and their neighbours. The
-# clock pins keep 5 ps under the 60 ps limit at the typical corner, where
-# sign-off judges them.
-set hold_margin 5
+# Hold is repaired 3 ps past its target for the rerouted nets and their
+# neighbours. The clock pins keep 5 ps under the 60 ps limit at the typical
+# corner, where sign-off judges them.
+set hold_margin [expr {$hold_target + 3.0}]
 set clock_slew_limit 55
 set max_rounds 3
 
@@ -189,12 +189,15 @@ proc logic_cells {} {
 }
 
 # Return setup or hold WNS, TNS and failing endpoints of one corner in ps
+# A hold endpoint counts as failing under the hold target.
 proc corner_figures {corner side} {
+    global hold_target
     set wns [sta::time_sta_ui [sta::worst_slack_scene $corner $side]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner $side]]
     set ends 0
+    set limit [expr {$side eq "min" ? $hold_target : 0}]
     foreach path [sta::find_timing_paths -path_delay $side -scenes [sta::find_scene $corner] \
-            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
         incr ends
     }
     return [list [format %.1f $wns] [format %.1f $tns] $ends]
@@ -237,8 +240,9 @@ proc electrical_misses {} {
 # edge.
 set mode_constraints [dict create func $sdc_func shift [file join [file dirname $sdc_func] naryn_spo_shift.sdc]]
 proc set_mode {mode} {
-    global mode_constraints
+    global mode_constraints slew_target
     read_constraints [dict get $mode_constraints $mode]
+    set_max_transition $slew_target [current_design]
 }
 
 # Time both modes at every corner and add a line to the report
@@ -652,7 +656,7 @@ proc classes_fell {classes last_classes} {
 # Open the report
 set report [open $stem.rpt a]
 if {!$state} {
-    puts $report "round mode | corner setup WNS, TNS, hold WNS, TNS (ps), hold endpoints | slew/cap pins, clock pins"
+    puts $report [format "round mode | corner setup WNS, TNS, hold WNS, TNS (ps), hold endpoints under %.0f ps | slew pins over %.0f ps or cap pins, clock pins" $hold_target $slew_target]
 }
 set figures [dict create]
 

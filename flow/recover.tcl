@@ -52,6 +52,7 @@ foreach corner {ss ff} {
     read_spef -corner $corner $spef
 }
 read_constraints $sdc_func
+set_max_transition $slew_target [current_design]
 sta::set_analysis_type_cmd on_chip_variation
 progress "read $input and [file tail $spef]"
 
@@ -60,7 +61,7 @@ progress "read $input and [file tail $spef]"
 # keeps its margin at both corners, and an endpoint that is below a target
 # already may not get worse by any amount.
 set setup_margin 25.0
-set hold_margin 2.0
+set hold_margin $hold_target
 set checks [list {ss max} $setup_margin {ss min} $hold_margin {ff min} $hold_margin]
 set max_rounds 12
 set max_undo_passes 5
@@ -560,7 +561,7 @@ if {$round > $max_rounds} {
 
 # Undo the swaps that drive a pin over its slew or capacitance limit
 # An RVT cell drives more weakly than its LVT twin, so its net can cross the
-# 320 ps slew limit that sign-off holds at every corner.
+# slew target under the 320 ps limit that sign-off holds at every corner.
 set swapped_set [dict create]
 foreach cell $swapped {
     dict set swapped_set $cell 1
