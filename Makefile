@@ -178,6 +178,19 @@ hold-attribution:
 		scripts/hold_attribution.tcl > /dev/null; \
 	status=$$?; grep -v $(OWN_QUIET) $(BUILD)/hold_attribution.log; exit $$status
 
+# Hold slack lost from the global route to extraction, endpoint by endpoint
+# The ECO's round 0 is the routed block before any edit. Set MARGIN_GROUTE,
+# MARGIN_ROUTED and MARGIN_SPEF to measure another build.
+MARGIN_GROUTE ?= $(BUILD)/groute.odb
+MARGIN_ROUTED ?= $(BUILD)/eco.r0.odb
+MARGIN_SPEF ?= $(BUILD)/eco.r0.spef
+hold-margin:
+	@mkdir -p $(BUILD)
+	@echo "hold margin of $(MARGIN_GROUTE) and $(MARGIN_ROUTED), about three minutes"
+	@GROUTE_ODB=$(MARGIN_GROUTE) ROUTED_ODB=$(MARGIN_ROUTED) ROUTED_SPEF=$(MARGIN_SPEF) THREADS=$(OWN_THREADS) \
+		$(RUN_OWN) -threads $(OWN_THREADS) -log $(BUILD)/hold_margin.log scripts/hold_margin.tcl > /dev/null; \
+	status=$$?; grep -v $(OWN_QUIET) $(BUILD)/hold_margin.log; exit $$status
+
 # The late and early timing models of the views stage, on a test case
 models-test:
 	python3 tests/models_test.py
@@ -201,7 +214,7 @@ OWN_CASES = $(BUILD)/own/cases
 RUN_OWN = $(OPENROAD) -exit -no_init
 OWN_QUIET = '^\[INFO\|^OpenROAD \|^Features\|licensed\|STA-1111\|STA-1140'
 
-.PHONY: $(OWN_CHECKS) own-checks own-checks-bad formal-mutants bench-probes bench-probes-bad hold-attribution
+.PHONY: $(OWN_CHECKS) own-checks own-checks-bad formal-mutants bench-probes bench-probes-bad hold-attribution hold-margin
 
 scan-flush:
 	@mkdir -p $(BUILD)
