@@ -1,14 +1,14 @@
 name,figure,value
 naryn_spo,bench_group_cycles,768
-naryn_spo,cell_area_um2,12263.3
+naryn_spo,cell_area_um2,11780.8
 naryn_spo,core_area_um2,49119.4
 naryn_spo,die_area_um2,51106
 naryn_spo,excepted_endpoints,0
 naryn_spo,exceptions,2
-naryn_spo,hold_slack_ns,0.004118
+naryn_spo,hold_slack_ns,0.008023
 naryn_spo,period_ns,1.004
-naryn_spo,power_mw,74.2845
-naryn_spo,setup_slack_ns,0.022402
+naryn_spo,power_mw,73.9912
+naryn_spo,setup_slack_ns,0.009521
 naryn_spo,synth_cells,65997
 naryn_spo,timed_endpoints,69384
-naryn_spo,wire_length_um,567422
+naryn_spo,wire_length_um,586693
