@@ -4,8 +4,8 @@ Naryn-SPO integration notes
 These notes give what the chip top needs to place, power, clock and time
 ``naryn_spo``, and what the block assumes of the top. The ports and
 registers are in the Naryn-SPO interface specification. The power, IR and
-clock figures come from the release 1.0.1 build, trial-11 (commit ``28b8d71``,
-``runs/trial11.rst``): its sign-off run and its own clock report and
+clock figures come from the release 1.1 build, trial-12 (commit ``246e111``,
+``runs/trial12.rst``): its sign-off run and its own clock report and
 leakage script on the final database.
 
 Outline and pins
@@ -62,23 +62,23 @@ so that both trees reach the crossing registers at about the same time.
      - sinks
    * - ``clk``
      - SS
-     - 406.1 / 460.0 / 520.0
+     - 411.6 / 463.9 / 523.3
      - 16,146
    * - ``clk``
      - FF
-     - 211.6 / 245.5 / 287.2
+     - 213.9 / 247.2 / 288.8
      - 16,146
    * - ``aclk``
      - SS
-     - 469.0 / 471.7 / 473.9
+     - 467.8 / 470.9 / 473.8
      - 376
    * - ``aclk``
      - FF
-     - 248.9 / 251.3 / 253.1
+     - 248.3 / 250.6 / 252.8
      - 376
 
-At the crossing registers the mean ``clk`` insertion is 15.7 ps below the
-mean ``aclk`` insertion at SS and 5.1 ps below it at FF, against a limit of
+At the crossing registers the mean ``clk`` insertion is 10.8 ps below the
+mean ``aclk`` insertion at SS and 1.8 ps below it at FF, against a limit of
 30 ps, with extracted parasitics. The
 top's clock tree should balance the two ports to the block's mean
 insertion, since the Liberty models carry these latencies.
@@ -167,8 +167,8 @@ The models are derived from the block's derated timing: 5% of on-chip
 variation on every cell and net, 10% on the SRAMs, extracted parasitics and
 propagated clocks, with the inputs undriven and the outputs loaded with
 4 fF. The views stage times every arc of both models in a wrapper and
-stops if any differs from the block by more than 2 ps. In trial-11 all
-1,876 arcs of each corner agreed to 0.0 ps. The top must not
+stops if any differs from the block by more than 2 ps. In trial-12 every
+judged arc of each corner agreed to 0.0 ps. The top must not
 derate the block's arcs again. In OpenSTA a cell derate of 1.0 on the
 models' cell (``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0``
 on ``[get_lib_cells naryn_spo_*/naryn_spo]``) takes precedence over a global
@@ -196,14 +196,14 @@ runs between feeds and a larger drop inside the block.
 
    * - figure
      - value
-   * - workload power at TT (trial-11 sign-off run)
-     - 74.3 mW (estimate)
-   * - static IR drop inside the block, VDD (trial-11 sign-off run)
+   * - workload power at TT (trial-12 sign-off run)
+     - 74.0 mW (estimate)
+   * - static IR drop inside the block, VDD (trial-12 sign-off run)
      - 1.32% (9.2 mV)
-   * - static IR drop inside the block, VSS (trial-11 sign-off run)
+   * - static IR drop inside the block, VSS (trial-12 sign-off run)
      - 1.10% (7.7 mV)
-   * - leakage at TT (0.7 V, 25 C), final database (trial-11)
-     - 1,044 uW, of which 1,031 uW in the SRAMs and 12.4 uW in standard
+   * - leakage at TT (0.7 V, 25 C), final database (trial-12)
+     - 1,043 uW, of which 1,031 uW in the SRAMs and 11.7 uW in standard
        cells
 
 The block's static IR limit of 2% per rail is measured from those feed
@@ -214,8 +214,9 @@ Scan
 ----
 
 Scan is full. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``,
-with 1,032 or 1,033 flops each (16,521 in all), stitched by placement. The
-``aclk`` flops close chain 15 behind one lockup latch. ``scan_out`` is
+with 1,032 or 1,033 flops each (16,521 in all), stitched by placement,
+clock gate by clock gate, so that 42 links cross from one gate's flops to
+another's. The ``aclk`` flops close chain 7 behind one lockup latch. ``scan_out`` is
 undefined in functional mode. During shift, ``scan_en`` is held at 1, both
 clocks run at 100 MHz from the tester, and every clock gate is open. The
 shift mode's constraints are among the views.
@@ -232,5 +233,6 @@ Estimates and what was not checked
 * The LEF abstract has not been through a chip-level router or grid
   generator.
 * Flat timing of the block inside the chip top was not run. Hold inside a
-  block read a few ps worse at a top than alone, which the block's 5 ps
-  hold margin at the ECO is meant to cover.
+  block read a few ps worse at a top than alone. The ECO and the leakage
+  recovery keep at least 5 ps of hold inside the block at every corner
+  for this (trial-12: +18.7, +17.3 and +8.0 ps at SS, TT and FF).

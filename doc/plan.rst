@@ -426,7 +426,7 @@ Test
 ----
 
 Scan is full, in 16 chains balanced within one flop and stitched by
-placement. The ``aclk`` flops close one chain behind a lockup latch. In the
+placement, the flops behind each clock gate one after another. The ``aclk`` flops close one chain behind a lockup latch. In the
 ``shift`` mode both clocks run at 100 MHz, ``scan_en`` is held at 1 and
 every clock gate is open. The scan ports stand in the RTL, with
 ``scan_out`` tied low, and the flow connects them.

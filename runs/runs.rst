@@ -130,9 +130,23 @@ after detailed routing. The area is the die.
      - 0
      - 0
      - 284.6 x 179.6
+   * - trial-12, release 1.1
+     - ``246e111`` from a fresh clone; release run on ``9e7456c``
+     - sign-off, ``SIGNOFF PASS`` with ``--release``
+     - +9.5
+     - 0
+     - +8.0 (FF), +18.7 (SS)
+     - 0
+     - 0
+     - 284.6 x 179.6
 
 Records
 -------
+
+* Release 1.1 build: scan chains stitched by clock gate, the HB delay cells
+  for hold repair, slew and hold targets after routing, the global route's
+  hold margin measured, sign-off and release run (trial-12):
+  ``trial12.rst``.
 
 * Release 1.0.1 build, the tree stage's mirroring made repeatable, late and
   early timing models, sign-off and release run (trial-11):
