@@ -127,7 +127,9 @@ module naryn_spo #(
     logic [31:0]             committed_rate_start;
     logic [31:0]             committed_rate_cont;
     logic                    commit_toggle;
-    logic                    loaded_toggle;
+    logic                    commit_seen;
+    logic                    load_pending;
+    logic                    register_reset_n;
     logic [15:0]             first_group;
 
     // Register the core reset once for each unit
@@ -151,7 +153,7 @@ module naryn_spo #(
         .clk                  (clk),
         .rst_n                (unit_rst_n[RESET_CANDIDATE]),
         .rst_n_port           (rst_n),
-        .aresetn_port         (aresetn),
+        .register_reset_n     (register_reset_n),
         .cand_valid           (cand_valid),
         .cand_ready           (cand_ready),
         .cand_data            (cand_data),
@@ -190,7 +192,8 @@ module naryn_spo #(
         .committed_rate_start (committed_rate_start),
         .committed_rate_cont  (committed_rate_cont),
         .commit_toggle        (commit_toggle),
-        .loaded_toggle        (loaded_toggle),
+        .commit_seen          (commit_seen),
+        .load_pending         (load_pending),
         .first_group          (first_group)
     );
 
@@ -340,7 +343,9 @@ module naryn_spo #(
         .in_stall             (in_stall),
         .out_stall            (out_stall),
         .first_group          (first_group),
-        .loaded_toggle        (loaded_toggle),
+        .commit_seen          (commit_seen),
+        .load_pending         (load_pending),
+        .register_reset_n     (register_reset_n),
         .committed_lambda     (committed_lambda),
         .committed_rate_start (committed_rate_start),
         .committed_rate_cont  (committed_rate_cont),

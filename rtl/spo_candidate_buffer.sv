@@ -6,7 +6,7 @@ module spo_candidate_buffer #(
     input  logic                   clk,
     input  logic                   rst_n,
     input  logic                   rst_n_port,
-    input  logic                   aresetn_port,
+    input  logic                   register_reset_n,
 
     // candidate port
     input  logic                   cand_valid,
@@ -59,7 +59,8 @@ module spo_candidate_buffer #(
     input  logic [31:0]            committed_rate_start,
     input  logic [31:0]            committed_rate_cont,
     input  logic                   commit_toggle,
-    output logic                   loaded_toggle,
+    output logic                   commit_seen,
+    output logic                   load_pending,
     output logic [15:0]            first_group
 );
 
@@ -339,7 +340,7 @@ module spo_candidate_buffer #(
     ) u_group_control (
         .clk                  (clk),
         .rst_n                (rst_n),
-        .aresetn_port         (aresetn_port),
+        .register_reset_n     (register_reset_n),
         .bank_complete        (bank_complete),
         .bank_beats           (bank_beats),
         .bank_lmax_beats      (bank_lmax_beats),
@@ -375,7 +376,8 @@ module spo_candidate_buffer #(
         .committed_rate_start (committed_rate_start),
         .committed_rate_cont  (committed_rate_cont),
         .commit_toggle        (commit_toggle),
-        .loaded_toggle        (loaded_toggle),
+        .commit_seen          (commit_seen),
+        .load_pending         (load_pending),
         .first_group          (first_group)
     );
 

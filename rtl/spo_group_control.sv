@@ -5,7 +5,7 @@ module spo_group_control #(
 ) (
     input  logic                          clk,
     input  logic                          rst_n,
-    input  logic                          aresetn_port,
+    input  logic                          register_reset_n,
 
     // candidate banks
     input  logic [1:0]                    bank_complete,
@@ -53,7 +53,8 @@ module spo_group_control #(
     input  logic [31:0]                   committed_rate_start,
     input  logic [31:0]                   committed_rate_cont,
     input  logic                          commit_toggle,
-    output logic                          loaded_toggle,
+    output logic                          commit_seen,
+    output logic                          load_pending,
     output logic [15:0]                   first_group
 );
 
@@ -71,13 +72,15 @@ module spo_group_control #(
     logic [2:0][5:0]     header_lmax_beats;
 
     // Load state
-    logic                reload_flag;
-    logic                aresetn_sample;
+    logic                load_request;
+    logic                commit_event;
     logic                load_active;
     logic                load_begin;
+    logic                load_ended;
     logic [3:0]          load_step;
-    logic                load_toggle;
     logic [7:0]          load_lambda;
+    logic [31:0]         load_rate_start;
+    logic [31:0]         load_rate_cont;
     logic [7:0]          rate_operand;
     logic [2:0]          operand_index;
     logic                operand_valid;
@@ -94,6 +97,7 @@ module spo_group_control #(
     logic [1:0]          send_header;
     logic                send_active;
 
+    logic                start_ready;
     logic                start_go;
     logic                trace_go;
     logic                send_go;
@@ -102,16 +106,23 @@ module spo_group_control #(
 
     assign start_parity = next_group[0];
 
-    // Decide the next group start
-    assign load_begin = rst_n && !load_active && (quiet == 5'd0) && (reload_flag || (commit_toggle != loaded_toggle));
+    // Decide between a load and the next group start
+    // A load goes first, except that a start already waiting when a load
+    // ends goes before the next load, so that commits written back to back
+    // cannot hold the group starts off.
+    assign start_ready = rst_n
+                      && bank_complete[start_parity]
+                      && !survivor_busy[start_parity]
+                      && !header_busy[start_header]
+                      && (spacing == 10'd0);
 
-    assign start_go = rst_n
-                   && bank_complete[start_parity]
-                   && !survivor_busy[start_parity]
-                   && !header_busy[start_header]
-                   && !load_active
-                   && !load_begin
-                   && (spacing == 10'd0);
+    assign load_begin = rst_n
+                     && load_request
+                     && !load_active
+                     && (quiet == 5'd0)
+                     && !(load_ended && start_ready);
+
+    assign start_go = start_ready && !load_active && !load_begin;
 
     assign bank_take = start_go;
     assign bank_take_index = start_parity;
@@ -261,29 +272,38 @@ module spo_group_control #(
     assign send_header_bank = send_header;
     assign send_dec_bank = send_parity;
 
-    // Flag a reload after either reset
+    // Request a load after each commit and during either reset
+    // The request is set again in every cycle of the register block's
+    // reset, so the last load that it starts takes the defaults. A commit
+    // that lands in the cycle in which a load begins is in the set that the
+    // load takes, so it raises no second request.
+    assign commit_event = commit_toggle != commit_seen;
+
     always_ff @(posedge clk) begin
-        aresetn_sample <= aresetn_port;
+        commit_seen <= commit_toggle;
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n || !aresetn_sample) begin
-            reload_flag <= 1'b1;
-        end else if (load_active && (load_step == 4'd8)) begin
-            reload_flag <= 1'b0;
+        if (!rst_n || !register_reset_n) begin
+            load_request <= 1'b1;
+        end else begin
+            load_request <= (load_request || commit_event) && !load_begin;
         end
     end
+
+    assign load_pending = load_request || load_active;
 
     // Step through the eight rate terms
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             load_active <= 1'b0;
+            load_ended <= 1'b0;
             load_step <= '0;
             operand_valid <= 1'b0;
-            loaded_toggle <= 1'b0;
             first_group <= '0;
         end else begin
             operand_valid <= load_active && !load_step[3];
+            load_ended <= load_active && (load_step == 4'd8);
 
             if (load_begin) begin
                 load_active <= 1'b1;
@@ -291,7 +311,6 @@ module spo_group_control #(
             end else if (load_active) begin
                 if (load_step == 4'd8) begin
                     load_active <= 1'b0;
-                    loaded_toggle <= load_toggle;
                     first_group <= next_group;
                 end else begin
                     load_step <= load_step + 4'd1;
@@ -300,10 +319,12 @@ module spo_group_control #(
         end
     end
 
+    // Take the committed set whole at the start of a load
     always_ff @(posedge clk) begin
         if (load_begin) begin
-            load_toggle <= commit_toggle;
             load_lambda <= committed_lambda;
+            load_rate_start <= committed_rate_start;
+            load_rate_cont <= committed_rate_cont;
         end
 
         if (load_active && !load_step[3]) begin
@@ -313,9 +334,9 @@ module spo_group_control #(
         for (int k = 0; k < 4; k++) begin
             if (load_active && !load_step[3] && (load_step[1:0] == 2'(k))) begin
                 if (load_step[2]) begin
-                    rate_operand <= committed_rate_cont[8*k +: 8];
+                    rate_operand <= load_rate_cont[8*k +: 8];
                 end else begin
-                    rate_operand <= committed_rate_start[8*k +: 8];
+                    rate_operand <= load_rate_start[8*k +: 8];
                 end
             end
         end

@@ -34,7 +34,9 @@ module spo_registers #(
     input  logic        in_stall,
     input  logic        out_stall,
     input  logic [15:0] first_group,
-    input  logic        loaded_toggle,
+    input  logic        commit_seen,
+    input  logic        load_pending,
+    output logic        register_reset_n,
     output logic [7:0]  committed_lambda,
     output logic [31:0] committed_rate_start,
     output logic [31:0] committed_rate_cont,
@@ -103,12 +105,16 @@ module spo_registers #(
     logic [31:0] in_stalls_copy;
     logic [31:0] out_stalls_copy;
     logic [15:0] first_group_copy;
-    logic        loaded_toggle_copy;
+    logic        commit_seen_copy;
+    logic        load_pending_copy;
+    logic        pending;
 
     // Register the reset
     always_ff @(posedge aclk) begin
         areset_n <= aresetn;
     end
+
+    assign register_reset_n = areset_n;
 
     // Gate the handshake outputs with the port reset
     assign s_axi_awready = aw_ready & aresetn;
@@ -200,6 +206,9 @@ module spo_registers #(
     assign ar_take = s_axi_arvalid & ar_ready & aresetn;
     assign r_done = r_valid & s_axi_rready & aresetn;
 
+    // Report a commit as pending from its own edge, before the core has seen it
+    assign pending = load_pending_copy || (commit_toggle != commit_seen_copy);
+
     always_comb begin
         case (s_axi_araddr[11:2])
             ADDRESS_ID:          read_value = ID_VALUE;
@@ -207,7 +216,7 @@ module spo_registers #(
             ADDRESS_LAMBDA:      read_value = {24'd0, staged_lambda};
             ADDRESS_RATE_START:  read_value = staged_rate_start;
             ADDRESS_RATE_CONT:   read_value = staged_rate_cont;
-            ADDRESS_STATUS:      read_value = {15'd0, commit_toggle ^ loaded_toggle_copy, first_group_copy};
+            ADDRESS_STATUS:      read_value = {15'd0, pending, first_group_copy};
             ADDRESS_CU_COUNT:    read_value = cu_count_copy;
             ADDRESS_GROUP_COUNT: read_value = group_count_copy;
             ADDRESS_IN_STALLS:   read_value = in_stalls_copy;
@@ -254,7 +263,8 @@ module spo_registers #(
         in_stalls_copy <= in_stalls;
         out_stalls_copy <= out_stalls;
         first_group_copy <= first_group;
-        loaded_toggle_copy <= loaded_toggle;
+        commit_seen_copy <= commit_seen;
+        load_pending_copy <= load_pending;
     end
 
 endmodule
