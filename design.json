@@ -61,7 +61,8 @@
       "+test=stall",
       "+test=ties",
       "+test=axi",
-      "+test=long_short"
+      "+test=long_short",
+      "+test=load"
     ]
   },
   "spec": "doc/plan.rst",

@@ -292,6 +292,7 @@ module naryn_spo_tb;
     int       cand_gap_percent = 0;
     bit       cand_noise = 0;
     bit       scoreboard_input = 1;
+    longint   group_taken_cycle = -1;
 
     // Scoreboard state
     spo_group    expected_groups[$];
@@ -318,6 +319,7 @@ module naryn_spo_tb;
     spo_params_t committed;
     int          commits_taken;
     longint      last_commit_acycle = -1;
+    longint      last_commit_cycle = -1;
 
     // Bench copies of the counters and their recent history
     longint unsigned cus_sent;
@@ -600,6 +602,7 @@ module naryn_spo_tb;
                     committed = staged_params();
                     commits_taken++;
                     last_commit_acycle = acycle;
+                    last_commit_cycle = cycle;
                     load_unresolved = 1;
                 end
             end
@@ -788,6 +791,7 @@ module naryn_spo_tb;
                     expected_groups.push_back(send_group);
                 end
                 send_group = null;
+                group_taken_cycle = cycle;
             end
         end
     endfunction
@@ -1844,6 +1848,297 @@ module naryn_spo_tb;
         if (checked_groups != 7) fail($sformatf("%0d groups checked, expected 7", checked_groups));
     endtask
 
+    // Helpers of the load tests
+    // A waiting group start is held at most by the one load in progress, which runs for ten cycles.
+    localparam int LOAD_HOLDOFF = 10;
+
+    // Return so that the next write lands at the first aclk edge from clk edge target
+    task automatic wait_to_land(longint target);
+        do begin
+            @(posedge aclk);
+            #(period_ns / 2);
+        end while (cycle + 2 < target);
+    endtask
+
+    task automatic stage_set(spo_params_t params);
+        axi_write(REG_LAMBDA, {24'h0, params.lambda});
+        axi_write(REG_RATE_START, params.rate_start);
+        axi_write(REG_RATE_CONT, params.rate_cont);
+    endtask
+
+    task automatic expect_pending(string when);
+        logic [31:0] value;
+        axi_read(REG_STATUS, value);
+        if (!value[16]) fail($sformatf("STATUS=%h %s, expected pending 1", value, when));
+    endtask
+
+    // Wait for the load to end and check its first group against the one that must use it
+    task automatic resolve_exact(spo_params_t params, int expected_first, string what);
+        int first_group;
+        poll_status(first_group);
+        if (first_group != expected_first)
+            fail($sformatf("STATUS.first_group=%0d %s, expected %0d", first_group, what, expected_first));
+        last_first_group = first_group;
+        resolve_load(first_group, params);
+    endtask
+
+    task automatic wait_taken(int count);
+        while (!run_over && input_group_count < count) @(posedge clk);
+    endtask
+
+    function automatic spo_params_t other_params(spo_params_t params);
+        spo_params_t other;
+        other = random_params();
+        if (other.lambda == params.lambda) other.lambda = ~params.lambda;
+        return other;
+    endfunction
+
+    // load_window: two commits inside the latch window of one group start
+    task automatic test_load_window();
+        int first_offsets [4] = '{4, 6, 8, 12};
+        int writes_between [4] = '{1, 3, 2, 1};
+        watchdog_limit = cycle + 20000;
+        start_with_resets();
+        note("two commits in the latch window of a group start");
+        dec_ready_percent = 100;
+        cand_gap_percent = 0;
+        foreach (first_offsets[round]) begin
+            spo_params_t first_set;
+            spo_params_t second_set;
+            int group;
+            longint taken;
+            longint first_commit;
+            if (round == 0) begin
+                first_set = '{lambda: 8'h00, rate_start: 32'hFFFF_0000, rate_cont: 32'h00FF_0000};
+                second_set = first_set;
+                second_set.lambda = 8'hC3;
+            end else begin
+                first_set = random_params();
+                second_set = other_params(first_set);
+                if (writes_between[round] < 3) second_set.rate_cont = first_set.rate_cont;
+                if (writes_between[round] < 2) second_set.rate_start = first_set.rate_start;
+            end
+            stage_set(first_set);
+
+            // Take a group of sixteen one-beat CUs
+            group = input_group_count;
+            queue_groups(1, 16, 8, 8, 1, STYLE_REALISTIC);
+            wait_taken(group + 1);
+            taken = group_taken_cycle;
+
+            // Commit both sets before the engines have latched their copies
+            wait_to_land(taken + first_offsets[round]);
+            axi_write(REG_COMMIT, 32'h1);
+            first_commit = last_commit_cycle;
+            if (writes_between[round] >= 3) axi_write(REG_RATE_CONT, second_set.rate_cont);
+            if (writes_between[round] >= 2) axi_write(REG_RATE_START, second_set.rate_start);
+            axi_write(REG_LAMBDA, {24'h0, second_set.lambda});
+            axi_write(REG_COMMIT, 32'h1);
+            note($sformatf("group %0d taken at %0d, commits at %0d and %0d", group, taken, first_commit,
+                           last_commit_cycle));
+            expect_pending($sformatf("after two commits at the start of group %0d", group));
+            resolve_exact(second_set, group + 1, "after two commits at a group start");
+
+            // Check the next group against the second set
+            queue_groups(1, 16, 8, 8, 1, STYLE_REALISTIC);
+            wait_drained();
+        end
+        finish_checks();
+    endtask
+
+    // load_during: a commit that waits for the latch window, then two more around its load
+    task automatic test_load_during();
+        int first_offsets [5] = '{4, 6, 8, 10, 12};
+        watchdog_limit = cycle + 20000;
+        start_with_resets();
+        note("a commit in the latch window and two more around its load");
+        dec_ready_percent = 100;
+        cand_gap_percent = 0;
+        foreach (first_offsets[round]) begin
+            spo_params_t first_set;
+            spo_params_t second_set;
+            spo_params_t third_set;
+            int group;
+            longint taken;
+            longint commits [3];
+            first_set = random_params();
+            second_set = other_params(first_set);
+            third_set = other_params(second_set);
+            third_set.rate_start = second_set.rate_start;
+            third_set.rate_cont = second_set.rate_cont;
+            stage_set(first_set);
+
+            group = input_group_count;
+            queue_groups(1, 16, 8, 8, 1, STYLE_REALISTIC);
+            wait_taken(group + 1);
+            taken = group_taken_cycle;
+
+            // Commit three sets with the writes back to back
+            wait_to_land(taken + first_offsets[round]);
+            axi_write(REG_COMMIT, 32'h1);
+            commits[0] = last_commit_cycle;
+            stage_set(second_set);
+            axi_write(REG_COMMIT, 32'h1);
+            commits[1] = last_commit_cycle;
+            axi_write(REG_LAMBDA, {24'h0, third_set.lambda});
+            axi_write(REG_COMMIT, 32'h1);
+            commits[2] = last_commit_cycle;
+            note($sformatf("group %0d taken at %0d, commits at %0d, %0d and %0d", group, taken, commits[0],
+                           commits[1], commits[2]));
+            expect_pending("after the third commit");
+            resolve_exact(third_set, group + 1, "after three commits at a group start");
+
+            queue_groups(1, 16, 8, 8, 1, STYLE_REALISTIC);
+            wait_drained();
+        end
+        finish_checks();
+    endtask
+
+    // load_reset: aresetn alone, or rst_n and then aresetn, after loaded commits
+    task automatic test_load_reset();
+        int delays [5] = '{0, 5, 6, 7, 8};
+        spo_group none[$];
+        watchdog_limit = cycle + 20000;
+        start_with_resets();
+        note("aresetn after two loaded commits");
+        dec_ready_percent = 100;
+        cand_gap_percent = 0;
+        foreach (delays[round]) begin
+            bit core;
+            core = delays[round] > 0;
+            commit_set(random_params(), 1);
+            commit_set(random_params(), 1);
+            queue_groups(1, 16, 8, 32, 0, STYLE_REALISTIC);
+            wait_drained(16);
+
+            // Assert the resets half a clk cycle after an aclk edge
+            @(posedge aclk);
+            #(period_ns / 2);
+            if (core) begin
+                note($sformatf("rst_n asserted, aresetn %0d cycles later", delays[round]));
+                fork
+                    pulse_resets(1, 0, none);
+                    begin
+                        repeat (delays[round]) @(posedge clk);
+                        #(period_ns / 2);
+                        pulse_resets(0, 1, none);
+                    end
+                join
+            end else begin
+                note("aresetn asserted for four aclk cycles");
+                pulse_resets(0, 1, none);
+            end
+
+            // Check that the defaults are loaded and used
+            expect_pending("in the first read after aresetn");
+            resolve_exact(SPO_DEFAULT_PARAMS, core ? 0 : input_group_count, "after the default load");
+            send_queue.push_back(make_group(1, 8, 64, 0, STYLE_REALISTIC));
+            queue_groups(1, 16, 32, 32, 1, STYLE_REALISTIC);
+            wait_drained(16);
+        end
+
+        // Reset while a commit waits for the latch window, then while its load runs
+        for (int round = 0; round < 2; round++) begin
+            int group;
+            stage_set(random_params());
+            group = input_group_count;
+            queue_groups(1, 16, 8, 8, 1, STYLE_REALISTIC);
+            wait_taken(group + 1);
+            wait_to_land(group_taken_cycle + (round == 0 ? 4 : 22));
+            axi_write(REG_COMMIT, 32'h1);
+            note($sformatf("aresetn asserted after the COMMIT at %0d, group %0d taken at %0d", last_commit_cycle,
+                           group, group_taken_cycle));
+            pulse_resets(0, 1, none);
+            expect_pending("in the first read after aresetn");
+            resolve_exact(SPO_DEFAULT_PARAMS, group + 1, "after aresetn with a load outstanding");
+            queue_groups(1, 16, 8, 8, 1, STYLE_REALISTIC);
+            wait_drained(16);
+        end
+        finish_checks();
+    endtask
+
+    // load_burst: COMMIT writes back to back while full groups wait
+    task automatic test_load_burst();
+        localparam int LENGTH = 64;
+        localparam int BURST_COMMITS = 300;
+        spo_params_t steady;
+        spo_params_t last_set;
+        longint burst_start;
+        longint burst_end;
+        longint widest;
+        int done_before;
+        int commits_before;
+        int reads;
+        int first_group;
+        bit burst_on;
+        watchdog_limit = cycle + 20000;
+        start_with_resets();
+        note("COMMIT writes back to back");
+        dec_ready_percent = 100;
+        cand_gap_percent = 0;
+        steady = random_params();
+        last_set = other_params(steady);
+        commit_set(steady, 1);
+        queue_groups(14, 16, LENGTH, LENGTH, 1, STYLE_REALISTIC);
+        while (!run_over && out_group < 2) wait_cycles(1);
+
+        // Recommit the active set, then commit a new one, with STATUS read alongside
+        note($sformatf("%0d COMMIT writes from group %0d on", BURST_COMMITS + 1, out_group));
+        burst_start = cycle;
+        done_before = group_done_cycle.size();
+        commits_before = commits_taken;
+        burst_on = 1;
+        reads = 0;
+        fork
+            begin
+                repeat (BURST_COMMITS) axi_write(REG_COMMIT, 32'h1);
+                burst_on = 0;
+                stage_set(last_set);
+                axi_write(REG_COMMIT, 32'h1);
+            end
+            begin
+                // Read from the edge after the first COMMIT, because a read at its edge sees the state before it
+                while (!run_over && commits_taken == commits_before) @(posedge aclk);
+                #(period_ns / 2);
+                while (burst_on && !run_over) begin
+                    expect_pending("during the COMMIT burst");
+                    reads++;
+                end
+            end
+        join
+        expect_pending("after the last COMMIT");
+        burst_end = cycle;
+        note($sformatf("burst from %0d to %0d, %0d STATUS reads, %0d groups sent", burst_start, burst_end, reads,
+                       group_done_cycle.size() - done_before));
+        poll_status(first_group);
+        if (first_group < out_group || first_group > input_group_count + 1)
+            fail($sformatf("STATUS.first_group=%0d outside %0d to %0d", first_group, out_group, input_group_count + 1));
+        resolve_load(first_group, last_set);
+        wait_drained();
+        if (first_group >= input_group_count) fail($sformatf("no group after group %0d uses the last set", first_group));
+
+        // Check the spacing of the groups sent during and after the burst
+        // With dec_ready held at 1 each group is sent a fixed time after its start, so the sends are spaced
+        // like the starts.
+        widest = 0;
+        for (int g = done_before + 1; g < group_done_cycle.size(); g++)
+            if (group_done_cycle[g] - group_done_cycle[g - 1] > widest) widest = group_done_cycle[g] - group_done_cycle[g - 1];
+        note($sformatf("groups sent at most %0d cycles apart, limit %0d", widest, 3 * LENGTH + LOAD_HOLDOFF));
+        if (widest > 3 * LENGTH + LOAD_HOLDOFF)
+            fail($sformatf("groups sent %0d cycles apart during the COMMIT burst, limit %0d", widest,
+                           3 * LENGTH + LOAD_HOLDOFF));
+        if (group_done_cycle.size() - done_before < 8) fail("too few groups sent during and after the burst");
+        finish_checks();
+    endtask
+
+    // load: the four load tests in turn
+    task automatic test_load();
+        test_load_window();
+        test_load_during();
+        test_load_reset();
+        test_load_burst();
+    endtask
+
     // Test selection
     initial begin
         registers_to_defaults();
@@ -1871,6 +2166,11 @@ module naryn_spo_tb;
             "ties":       test_ties();
             "axi":        test_axi();
             "long_short": test_long_short();
+            "load":       test_load();
+            "load_window": test_load_window();
+            "load_during": test_load_during();
+            "load_reset": test_load_reset();
+            "load_burst": test_load_burst();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
         pass();
