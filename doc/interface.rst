@@ -132,7 +132,8 @@ A beat is taken at a rising edge of ``clk`` where ``cand_valid`` and
 times its beat count. The last beat of a CU has ``cand_cu_last`` set, and the
 32nd beat ends the CU whatever ``cand_cu_last`` says. ``cand_group_last`` is
 read only on a beat with ``cand_cu_last`` (or on a 32nd beat), and closes the
-group after that CU. A group also closes after its 16th CU.
+group after that CU. A group also closes after its (2 x ``ENGINES``)th CU,
+the 16th with eight engines.
 
 Each 32-bit position field holds:
 
@@ -148,10 +149,12 @@ Each 32-bit position field holds:
    * - 31 to 24
      - ``upr``, unmatched-pixel rate in eighth-bits
 
-``cand_ready`` comes from a flop and is ANDed with ``rst_n``. It is 0 while a
-new group has no free bank to fill. You may hold ``cand_valid`` high without
-a beat ready to go only if you can also hold the data; the block takes
-whatever is on ``cand_data`` when both are 1.
+``cand_ready`` comes from a flop and is ANDed with ``rst_n``. While a new
+group has no free bank, the block takes at most two of its beats and then
+holds ``cand_ready`` at 0 until a bank is free. ``cand_valid`` may fall and
+``cand_data`` change before a beat is taken. The block takes what is on the
+candidate inputs at the edge where ``cand_valid`` and ``cand_ready`` are
+both 1.
 
 Decision output
 ---------------
@@ -193,7 +196,9 @@ the last position beat of each CU and 0 on headers.
 ``dec_valid`` comes from the two-entry skid buffer at the east edge and is
 ANDed with ``rst_n``. Once ``dec_valid`` is 1, ``dec_data`` and ``dec_last``
 hold until the beat is taken, unless ``rst_n`` is asserted. With
-``dec_ready`` held at 1 the block can send a beat in every cycle.
+``dec_ready`` held at 1 the block can send a beat in every cycle. Within a
+group, ``dec_valid`` stays 1 from the first beat to the last, unless
+``rst_n`` is asserted.
 
 AXI4-Lite port
 --------------
@@ -209,11 +214,15 @@ The slave takes one write and one read at a time. Write address and write
 data are taken independently, in either order or together, and the register
 is written at the ``aclk`` edge at which the later of the two is taken.
 ``s_axi_bvalid`` rises in the next cycle and holds until ``s_axi_bready``.
-The next write address and data are taken only after the response.
 A read address is taken when ``s_axi_arready`` is 1, the register is read at
 that edge, and ``s_axi_rvalid`` rises in the next cycle with the data, which
-holds until ``s_axi_rready``. Every ready and valid output comes from a flop
-and is ANDed with ``aresetn``.
+holds until ``s_axi_rready``. The next write address and data are taken at
+the earliest at the ``aclk`` edge after the one at which the response is
+taken, and the next read address likewise after the read data. While no
+write is open, ``s_axi_awready`` and ``s_axi_wready`` are 1, and while no
+read is open, ``s_axi_arready`` is 1, except in the first two ``aclk``
+cycles after ``aresetn``. Every ready and valid output comes from a flop and
+is ANDed with ``aresetn``.
 
 Registers
 ---------
@@ -234,7 +243,7 @@ Registers
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x0000_0008
+     - ``ENGINES`` (8)
      - bits 3:0 ``ENGINES``
    * - 0x010
      - ``LAMBDA``
@@ -265,12 +274,12 @@ Registers
      - ``CU_COUNT``
      - RO
      - 0
-     - CUs sent
+     - CUs whose last beat has been taken
    * - 0x034
      - ``GROUP_COUNT``
      - RO
      - 0
-     - groups sent
+     - groups whose last beat has been taken
    * - 0x038
      - ``IN_STALLS``
      - RO
@@ -282,21 +291,37 @@ Registers
      - 0
      - ``clk`` cycles with ``dec_valid`` 1 and ``dec_ready`` 0
 
+Bits that a row does not name read 0, and writes to them have no effect.
+
 The committed set (lambda and eight rates) is not readable. It starts at the
 reset values of the staging registers. A write to ``COMMIT`` copies the
-staging registers into it at the same edge, and sets ``STATUS.pending``.
-``pending`` clears when the core has loaded the set, and ``first_group``
-then gives the number of the first group that uses it. The load waits at
-most for the 22 cycles in which the engines latch their copies at a group's
-start, and for nothing else, so with no traffic ``pending`` clears within a
-few ``aclk`` cycles. A second commit before the first has been loaded
-replaces it, and only the second set is loaded.
+staging registers into it at the same edge, and sets ``STATUS.pending``
+(a read taken at that edge returns the value from before it). The core
+then loads the committed set, taking all of it at the first edge
+of the load. ``pending`` clears when the load of the set committed last has
+ended, and ``first_group`` then gives the number of the first group that
+uses that set. A commit made before the load of an earlier one has begun
+replaces it, and only the set committed last is loaded, once. A commit made
+during a load leaves that load as it is, and its own load follows. With the
+engines idle, a read of ``STATUS`` whose address is taken at the 7th
+``aclk`` edge after the ``COMMIT`` write, or later, returns ``pending`` 0. A
+load waits while the engines latch their copies at a group's start and
+while another load runs, so ``pending`` clears at the latest for a read
+taken at the 23rd ``aclk`` edge after the write (the 20th with six
+engines), if no further commit follows.
+
+While ``rst_n`` is asserted, and until the load that follows it has ended,
+``pending`` reads 1. ``STATUS`` then reads the reset value of the table.
+``aresetn`` does not clear ``STATUS``. After ``aresetn`` alone, ``pending``
+is 1 until the core has loaded the defaults, and ``first_group`` then gives
+the first group that uses them.
 
 The counters count on ``clk``, wrap at 2^32 and are cleared by ``rst_n``.
 The register block refreshes an ``aclk`` copy of each counter in every
 ``aclk`` cycle, and a read returns that copy, so a value read is at most
 four ``clk`` cycles old. ``STATUS`` is also an ``aclk`` copy of ``clk``
-state and follows it as closely.
+state and follows it as closely, except that ``pending`` is set from the
+edge of the ``COMMIT`` write.
 
 Where requests meet
 -------------------
@@ -317,6 +342,16 @@ Where requests meet
        after the load uses the new set (``STATUS.first_group``)
    * - ``COMMIT`` twice before a load
      - the second set is loaded, once
+   * - ``COMMIT`` during a load
+     - the load ends with the set that it took at its start, the new set
+       is loaded after it, and ``pending`` stays 1 until that load ends
+   * - ``aresetn`` during a load
+     - the load ends with the set that it took, a load of the defaults
+       follows once ``aresetn`` has ended, and ``pending`` stays 1 until it
+       ends
+   * - ``aresetn`` while a commit waits for its load
+     - the committed set returns to the defaults, the core loads the
+       defaults once, and ``pending`` stays 1 until that load ends
    * - ``rst_n`` during a candidate beat
      - no beat is taken in any cycle in which ``rst_n`` is 0, and the
        partly received group is discarded
@@ -329,14 +364,17 @@ Where requests meet
        to its reset values
    * - ``aresetn`` alone, groups running
      - the core keeps running, the groups started keep their sets, and the
-       core loads the defaults for the groups that start after it
+       core loads the defaults at its next load, from which
+       ``STATUS.first_group`` gives the first group that uses them
    * - ``rst_n`` alone, AXI traffic
      - the register block keeps its registers and transfers, the counters
        read 0 after the reset, and ``STATUS`` reads 0 once the core has
        loaded the committed set
    * - first ``clk`` cycle after ``rst_n`` ends
-     - ``cand_ready`` and ``dec_valid`` are 0; ``cand_ready`` rises within
-       four cycles
+     - ``cand_ready`` and ``dec_valid`` are 0, and ``cand_ready`` is 0 in
+       the first two ``clk`` cycles in which ``rst_n`` is 1 and 1 from the
+       third
    * - first ``aclk`` cycle after ``aresetn`` ends
-     - every AXI ready and valid is 0; ``s_axi_awready``, ``s_axi_wready``
-       and ``s_axi_arready`` rise within two ``aclk`` cycles
+     - every AXI ready and valid is 0, and ``s_axi_awready``,
+       ``s_axi_wready`` and ``s_axi_arready`` are 0 in the first two
+       ``aclk`` cycles in which ``aresetn`` is 1 and 1 from the third

@@ -129,16 +129,31 @@ Groups
 ------
 
 CUs are processed in groups of 2 x ``ENGINES`` CUs (16 at ``ENGINES`` = 8).
-A group closes after its 16th CU, or earlier after a CU whose last beat has
-``cand_group_last`` set. Groups are numbered from 0 after ``rst_n``, modulo
-2^16, and the number of each group appears in its header beats.
+A group closes after its (2 x ``ENGINES``)th CU, or earlier after a CU
+whose last beat has ``cand_group_last`` set. Groups are numbered from 0
+after ``rst_n``, modulo 2^16, and the number of each group appears in its
+header beats.
 
-A group lasts three cycles per position of its longest CU. The block reaches
-its full rate when the CUs of a group have equal length. A group of sixteen
-256-position CUs takes 768 cycles in the engines, which is 16 x 256 / 768 =
-5.33 positions a cycle. Mixed lengths lower the rate (a group of 2 x 256,
-8 x 128 and 6 x 64 positions gives 2.5 positions a cycle), and the matcher
-should group CUs of one size to avoid this.
+Engine 0 starts a group at the earliest ``3 L`` cycles after the group
+before it, where ``L`` is the length in positions of that group's longest
+CU. It starts the group after next at the earliest ``3 L + T(L)`` cycles
+after it, because that group reuses the survivor SRAM that the traceback
+of the first must have read. The traceback time is ``T(L) = 3 x ENGINES +
+12 + (16 + 2 x ENGINES) x ceil(L / 16)`` cycles (548 for 256 positions
+with eight engines). A stream of groups of one length ``L`` of 48 positions
+or more (32 with six engines) therefore takes exactly three cycles per
+position of the longest CU. The block reaches its full rate when the CUs
+of a group have equal length. A group of sixteen 256-position CUs takes
+768 cycles in the engines, which is 16 x 256 / 768 = 5.33 positions a
+cycle. Mixed lengths lower the rate (a group of 2 x 256, 8 x 128 and 6 x 64
+positions gives 2.5 positions a cycle), and the matcher should group CUs
+of one size to avoid this.
+
+Shorter groups wait for the traceback. In a stream of equal groups of 8,
+16, 24, 32 and 40 positions, a group takes 46, 58, 86, 98 and 126 cycles on
+average with eight engines. A group of fewer than 184 positions that
+follows a group of 256 positions takes up to 548 cycles, and 10 more if a
+parameter load holds its start.
 
 Pipeline
 --------
@@ -293,15 +308,33 @@ Parameter sets and commit
 
 Software writes lambda and the rates into a staging set over AXI and then
 writes ``COMMIT``, which copies the staging set into the committed set of the
-register file. The core keeps an active set (lambda and the eight rate terms)
-and loads the committed set into it, forming the eight rate terms over a
-few cycles. A load takes place after each commit, after
-``rst_n`` and after ``aresetn``. It waits while the engines are latching
-their copies (the 22 cycles from engine 0's start of a group), and engine 0
-does not start a group while a load is in progress. Each engine latches the
-active set at its own start, so all CUs of a group use one set.
-``STATUS.first_group`` gives the number of the first group that used the set
-of the latest load.
+register file and toggles a commit flag. The core keeps an active set
+(lambda and the eight rate terms) and loads the committed set into it.
+
+The group control samples the commit flag on every ``clk`` edge, and each
+change sets its load request. Every ``clk`` cycle of ``rst_n`` sets the
+request too, and so does every cycle in which the register block is held
+in reset (its registered copy of ``aresetn`` is 0). The request holds until
+a load begins. A load
+begins when the request is set, no load runs, and the engines are not
+latching their copies (the 22 cycles from engine 0's start of a group). At
+its first edge the load takes lambda and both rate words of the committed
+set into registers of its own, and then forms one rate term per cycle. It
+writes the active set at its last step and ends 10 cycles after it began.
+A commit that lands during a load changes nothing in it and sets the
+request again, so each load takes the set committed last, whole, and no
+commit is left unloaded.
+
+Engine 0 does not start a group while a load runs. A load that can begin in
+the same cycle as a group start goes first, except in the cycle right after
+a load ends, in which a waiting start goes first. A load can hold a waiting
+group start for up to 10 cycles. With no commit there is no load, so the
+throughput figure holds.
+
+Each engine latches the active set at its own start, so all CUs of a group
+use one set. ``STATUS.first_group`` gives the number of the first group
+that uses the set of the latest load, and ``STATUS.pending`` is 1 from a
+commit until the load that takes it ends.
 
 Memories
 --------
@@ -414,13 +447,18 @@ out, and a clock gate opens in the cycle after that, so the gated flops are
 cleared from the third cycle of the reset. Eight cycles of ``rst_n`` leave
 five cycles of margin, and the same length also covers the output skid
 buffer and the parameter load handshake. Four ``aclk`` cycles of
-``aresetn`` cover its register stage and the AXI channels.
+``aresetn`` cover its register stage and the AXI channels. The load
+request is set in every cycle of the register block's reset, so a reset of
+any length leaves the request set after the committed set has returned to
+the defaults.
 
 After ``aresetn`` alone the core loads the default parameters at its next
-load, and the groups already started finish with the sets that they
-latched. After ``rst_n`` alone the core loads the committed set before its
-first group. The counter copies on ``aclk`` follow the cleared counters
-within two ``aclk`` cycles.
+load, which begins after the register block's reset has ended, and the
+groups already started finish with the sets that they latched. A load that
+began before then takes the set that it found and is followed by that one.
+After ``rst_n`` alone the core loads the committed set before its first
+group. The counter copies on ``aclk`` follow the cleared counters within
+two ``aclk`` cycles.
 
 Test
 ----

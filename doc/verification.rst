@@ -45,32 +45,38 @@ Bench runs
      - register map, reset values, strobes, channel order, collisions
    * - ``long_short``
      - a long group followed by short groups (R16)
+   * - ``load``
+     - two commits in the latching window of a group start, a commit in
+       the window and two more around its load, ``aresetn`` for exactly 4
+       ``aclk`` cycles after two loaded commits (alone, and 5 to 8 ``clk``
+       cycles after ``rst_n``), and 301 ``COMMIT`` writes back to back while
+       full groups wait
 
-All eleven pass in the sign-off command's bench check (commit ``0e0d3e1``, and in the whole sign-off run at ``a3404fa``).
+All twelve pass in the sign-off command's bench check (commit
+``d7950bb``). Each part of ``load`` is also a run of its own by name
+(``load_window``, ``load_during``, ``load_reset``, ``load_burst``), and
+each of the four fails on the RTL before the parameter load handshake of
+``6b47207``.
 
 Coverage
 --------
 
 The sign-off command's coverage check merges line and branch coverage over
-the eleven runs. Its bar is 90% of the RTL's lines and 90% of its branches.
-The figures below are from commit ``0e0d3e1``, with the exclusions of the
-next section in the sign-off configuration.
+the twelve runs. Its bar is 90% of the RTL's lines and 90% of its branches.
+The figures below are from commit ``d7950bb``, with the exclusions of the
+next section in the sign-off configuration, which take two lines and four
+branch arms out of the count. Two of those arms cannot be reached from any
+input, and no test was added for coverage.
 
 .. list-table::
    :header-rows: 1
 
    * - measure
      - with exclusions
-     - without exclusions
    * - lines
-     - 753 of 753, 100%
      - 755 of 755, 100%
    * - branches
-     - 320 of 320, 100%
-     - 322 of 324, 99.4%
-
-No test was added for coverage, because the two branch arms left uncovered
-cannot be reached from any input.
+     - 319 of 319, 100%
 
 Exclusions
 ~~~~~~~~~~
@@ -114,10 +120,18 @@ such assertions in a run of their own.
      - 19 of 20
      - 254 s
      - 820 s
+   * - commit ``d7950bb``, with the ``load`` run
+     - 27 of 30
+     - 19 of 20
+     - 83 s
+     - 326 s
 
-Both runs used two cores on a machine shared with a detailed route, so the
-times vary with its load. The eleven bench runs take about one second
-together, and the rest of the bench check is the Verilator build. In both
+The runs shared the machine with a detailed route, so the times vary with
+its load. The twelve bench runs take about one second together, and the
+rest of the bench check is the Verilator build. The draw and its four
+survivors are the same in all three runs, and two mutants in the parameter
+load (the rule that lets a waiting start go first, and its ``load_ended``
+register) are caught only by the ``load`` run. In both
 runs one more mutant, ``s0_read`` stuck at 1 in the survivor store, adds only
 reads that no output uses, and the tool set it aside under its rule for RAM
 pins and drew another in its place.
@@ -129,7 +143,7 @@ Each SRAM macro model (``tb/macros``) fails the run with ``$error`` when one
 of its pins (``ce_in``, ``we_in``, ``addr_in``, ``wd_in``) changes while its
 ``clk`` is low. Every macro pin is driven by a register on the rising edge of
 ``clk``, so with zero delays it changes only while ``clk`` is high. The check
-holds in all eleven runs on the unchanged RTL, and it also runs in the gate
+holds in all twelve runs, and it also runs in the gate
 simulations, which use the same models.
 
 Survivors
@@ -199,7 +213,7 @@ check and the gate-level runs lack, and the sign-off bench may not reach
 inside ``dut``. The checker is therefore not among the bench's files in the
 design description and does not count in the sign-off command. It runs in a
 Verilator build of its own, with the project's clock gate and SRAM models,
-over the eleven bench runs. You run it from the project's root::
+over the twelve bench runs. You run it from the project's root::
 
    make bench-probes          # the RTL as it stands
    make bench-probes-bad      # each engine survivor on a copy of the RTL
@@ -219,24 +233,24 @@ threads (2 by default).
      - build
    * - ``clean``
      - as it stands
-     - all eleven runs pass, with 171,972 idle engine cycles and 21,553
+     - all twelve runs pass, with 217,516 idle engine cycles and 24,237
        beat loads judged
-     - 253 s
+     - 285 s
    * - ``slot_active_idle``
      - ``loop_active`` stuck at 1 in ``slot_active`` of engine 2
-     - caught in all eleven runs, each at its first idle cycle after reset
-     - 250 s
+     - caught in all twelve runs, each at its first idle cycle after reset
+     - 294 s
    * - ``odd_load_beat``
      - ``fetch_beat[0]`` stuck at 0 in ``odd_load_next`` of engine 3
-     - caught in ``random +seed=1`` (beat 3 of a CU of 3 beats) and
-       ``ties`` (beat 5 of a CU of 5 beats), and the other nine runs pass
-     - 208 s
+     - caught in ``random +seed=1`` (beat 3 of a CU of 3 beats), ``ties``
+       (beat 5 of a CU of 5 beats) and ``load`` (beat 1 of a CU of 1 beat),
+       and the other nine runs pass
+     - 290 s
 
-The three cases ran in 12 minutes on two cores of a machine shared with a
-physical-design run, so the build times vary with its load. The largest
-compiler process of a build took 1.8 GB. A run that the probes stop ends at
-its first ``$error``, so it does not show whether the bench's own checks
-would also have failed.
+The three cases ran on commit ``d7950bb`` on two cores of a machine shared
+with a physical-design run, so the build times vary with its load. A run
+that the probes stop ends at its first ``$error``, so it does not show
+whether the bench's own checks would also have failed.
 
 Equivalence proofs
 ~~~~~~~~~~~~~~~~~~
@@ -297,7 +311,7 @@ each copy on its own, and is then assumed while the outputs are compared.
    * - ``traceback_busy``
      - group control and traceback
      - survivor, ``group_end`` stuck at 1 in ``busy``
-     - lemma proved in 440 to 520 s, then proved
+     - lemma proved in 94 s, then proved
    * - ``traceback_phase``
      - group control and traceback
      - caught, ``phase[0]`` inverted in ``phase + 1``
