@@ -18,7 +18,7 @@ FUNC_SDC = constraints/naryn_spo_func.sdc
 SHIFT_SDC = constraints/naryn_spo_shift.sdc
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
-STAGES = synth floorplan scan pdn place stitch cts groute droute eco recover final
+STAGES = synth floorplan scan pdn place stitch cts groute droute eco recover trim final
 
 INPUTS_synth = $(RTL) flow/synth.tcl $(SETTINGS)
 INPUTS_floorplan = $(BUILD)/synth.v flow/floorplan.tcl $(COMMON) $(FUNC_SDC)
@@ -31,7 +31,8 @@ INPUTS_groute = $(BUILD)/cts.odb flow/groute.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_droute = $(BUILD)/groute.odb flow/droute.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_eco = $(BUILD)/droute.odb flow/eco.tcl flow/extract.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC)
 INPUTS_recover = $(BUILD)/eco.odb flow/recover.tcl $(COMMON) $(FUNC_SDC)
-INPUTS_final = $(BUILD)/recover.odb flow/final.tcl $(COMMON) $(FUNC_SDC)
+INPUTS_trim = $(BUILD)/recover.odb flow/trim.tcl $(COMMON) $(FUNC_SDC)
+INPUTS_final = $(BUILD)/trim.odb flow/final.tcl $(COMMON) $(FUNC_SDC)
 INPUTS_check = $(BUILD)/place.odb scripts/check_floorplan.tcl $(COMMON) $(FUNC_SDC)
 
 .PHONY: all $(STAGES) check early signoff ci ci-sources models-test clean FORCE
@@ -51,6 +52,7 @@ groute: $(BUILD)/groute.odb
 droute: $(BUILD)/droute.odb
 eco: $(BUILD)/eco.odb
 recover: $(BUILD)/recover.odb
+trim: $(BUILD)/trim.odb
 final: $(BUILD)/final.odb
 check: $(BUILD)/check.ok
 
@@ -78,7 +80,8 @@ $(BUILD)/groute.md5: | $(BUILD)/cts.odb
 $(BUILD)/droute.md5: | $(BUILD)/groute.odb
 $(BUILD)/eco.md5: | $(BUILD)/droute.odb
 $(BUILD)/recover.md5: | $(BUILD)/eco.odb
-$(BUILD)/final.md5: | $(BUILD)/recover.odb
+$(BUILD)/trim.md5: | $(BUILD)/recover.odb
+$(BUILD)/final.md5: | $(BUILD)/trim.odb
 $(BUILD)/check.md5: | $(BUILD)/place.odb
 
 $(BUILD)/synth.v: $(BUILD)/synth.md5
@@ -114,6 +117,9 @@ $(BUILD)/eco.odb: $(BUILD)/eco.md5
 
 $(BUILD)/recover.odb: $(BUILD)/recover.md5
 	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/recover.log flow/recover.tcl,recover)
+
+$(BUILD)/trim.odb: $(BUILD)/trim.md5
+	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/trim.log flow/trim.tcl,trim)
 
 $(BUILD)/final.odb: $(BUILD)/final.md5
 	$(call timed,$(RUN_OPENROAD) -log $(BUILD)/final.log flow/final.tcl,final)

@@ -26,7 +26,7 @@ foreach lib $macro_libs {
 }
 
 # Open the repaired database
-read_db $build/recover.odb
+read_db $build/trim.odb
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 set block [ord::get_db_block]
