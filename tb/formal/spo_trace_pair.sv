@@ -5,7 +5,7 @@ module spo_trace_pair #(
 ) (
     input  logic                          clk,
     input  logic                          rst_n,
-    input  logic                          register_reset_n,
+    input  logic                          aresetn_port,
     input  logic                          scan_en,
 
     // group control
@@ -39,8 +39,7 @@ module spo_trace_pair #(
     input  logic [31:0]                   committed_rate_start,
     input  logic [31:0]                   committed_rate_cont,
     input  logic                          commit_toggle,
-    output logic                          commit_seen,
-    output logic                          load_pending,
+    output logic                          loaded_toggle,
     output logic [15:0]                   first_group,
 
     // traceback
@@ -70,7 +69,7 @@ module spo_trace_pair #(
     ) u_group_control (
         .clk                  (clk),
         .rst_n                (rst_n),
-        .register_reset_n     (register_reset_n),
+        .aresetn_port         (aresetn_port),
         .bank_complete        (bank_complete),
         .bank_beats           (bank_beats),
         .bank_lmax_beats      (bank_lmax_beats),
@@ -106,8 +105,7 @@ module spo_trace_pair #(
         .committed_rate_start (committed_rate_start),
         .committed_rate_cont  (committed_rate_cont),
         .commit_toggle        (commit_toggle),
-        .commit_seen          (commit_seen),
-        .load_pending         (load_pending),
+        .loaded_toggle        (loaded_toggle),
         .first_group          (first_group)
     );
 
