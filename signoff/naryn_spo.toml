@@ -38,7 +38,7 @@ reason = "scan chains are stitched by placement after synthesis; the RTL ties sc
 [[allow]]
 what = "latch"
 names = ["scan_lockup"]
-reason = "lockup latch between the last clk flop and the first aclk flop of scan chain 7, open while clk is low"
+reason = "lockup latch between the last clk flop and the first aclk flop of the scan chain that the aclk flops close, open while clk is low"
 
 [[allow]]
 what = "constant_output"
