@@ -4,9 +4,9 @@ Naryn-SPO integration notes
 These notes give what the chip top needs to place, power, clock and time
 ``naryn_spo``, and what the block assumes of the top. The ports and
 registers are in the Naryn-SPO interface specification. The power, IR and
-clock figures come from the release 1.1 build, trial-12 (commit ``246e111``,
-``runs/trial12.rst``): its sign-off run and its own clock report and
-leakage script on the final database.
+clock figures come from the release 1.2 build, trial-13 (commits
+``6b47207`` and ``34b92e9``, ``runs/trial13.rst``): its sign-off run and
+its own clock report and leakage script on the final database.
 
 Outline and pins
 ----------------
@@ -50,8 +50,9 @@ every path between the clocks, so a larger skew is not covered by its
 sign-off and can fail hold on the counter and commit paths, which nothing
 outside the block can repair.
 
-The ``aclk`` port drives a chain of nine ``BUFx4`` buffers ahead of its tree,
-so that both trees reach the crossing registers at about the same time.
+The ``aclk`` port drives a chain of nine ``BUFx4`` buffers ahead of its
+tree, the first three in SLVT, so that both trees reach the crossing
+registers at about the same time.
 
 .. list-table::
    :header-rows: 1
@@ -62,23 +63,23 @@ so that both trees reach the crossing registers at about the same time.
      - sinks
    * - ``clk``
      - SS
-     - 411.6 / 463.9 / 523.3
-     - 16,146
+     - 410.3 / 458.1 / 519.6
+     - 16,209
    * - ``clk``
      - FF
-     - 213.9 / 247.2 / 288.8
-     - 16,146
+     - 214.7 / 244.7 / 286.0
+     - 16,209
    * - ``aclk``
      - SS
-     - 467.8 / 470.9 / 473.8
-     - 376
+     - 447.7 / 450.5 / 453.8
+     - 377
    * - ``aclk``
      - FF
-     - 248.3 / 250.6 / 252.8
-     - 376
+     - 247.0 / 249.9 / 252.6
+     - 377
 
-At the crossing registers the mean ``clk`` insertion is 10.8 ps below the
-mean ``aclk`` insertion at SS and 1.8 ps below it at FF, against a limit of
+At the crossing registers the mean ``clk`` insertion is 0.9 ps below the
+mean ``aclk`` insertion at SS and 6.8 ps below it at FF, against a limit of
 30 ps, with extracted parasitics. The
 top's clock tree should balance the two ports to the block's mean
 insertion, since the Liberty models carry these latencies.
@@ -167,7 +168,7 @@ The models are derived from the block's derated timing: 5% of on-chip
 variation on every cell and net, 10% on the SRAMs, extracted parasitics and
 propagated clocks, with the inputs undriven and the outputs loaded with
 4 fF. The views stage times every arc of both models in a wrapper and
-stops if any differs from the block by more than 2 ps. In trial-12 every
+stops if any differs from the block by more than 2 ps. In trial-13 every
 judged arc of each corner agreed to 0.0 ps. The top must not
 derate the block's arcs again. In OpenSTA a cell derate of 1.0 on the
 models' cell (``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0``
@@ -196,14 +197,14 @@ runs between feeds and a larger drop inside the block.
 
    * - figure
      - value
-   * - workload power at TT (trial-12 sign-off run)
-     - 74.0 mW (estimate)
-   * - static IR drop inside the block, VDD (trial-12 sign-off run)
+   * - workload power at TT (trial-13 sign-off run)
+     - 74.1 mW (estimate)
+   * - static IR drop inside the block, VDD (trial-13 sign-off run)
      - 1.32% (9.2 mV)
-   * - static IR drop inside the block, VSS (trial-12 sign-off run)
+   * - static IR drop inside the block, VSS (trial-13 sign-off run)
      - 1.10% (7.7 mV)
-   * - leakage at TT (0.7 V, 25 C), final database (trial-12)
-     - 1,043 uW, of which 1,031 uW in the SRAMs and 11.7 uW in standard
+   * - leakage at TT (0.7 V, 25 C), final database (trial-13)
+     - 1,043 uW, of which 1,031 uW in the SRAMs and 11.6 uW in standard
        cells
 
 The block's static IR limit of 2% per rail is measured from those feed
@@ -214,10 +215,10 @@ Scan
 ----
 
 Scan is full. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``,
-with 1,032 or 1,033 flops each (16,521 in all), stitched by placement,
+with 1,036 or 1,037 flops each (16,585 in all), stitched by placement,
 clock gate by clock gate, so that 42 links cross from one gate's flops to
-another's. The ``aclk`` flops close chain 7 behind one lockup latch. ``scan_out`` is
-undefined in functional mode. During shift, ``scan_en`` is held at 1, both
+another's. The ``aclk`` flops close chain 8 behind one lockup latch.
+``scan_out`` is undefined in functional mode. During shift, ``scan_en`` is held at 1, both
 clocks run at 100 MHz from the tester, and every clock gate is open. The
 shift mode's constraints are among the views.
 
@@ -235,4 +236,4 @@ Estimates and what was not checked
 * Flat timing of the block inside the chip top was not run. Hold inside a
   block read a few ps worse at a top than alone. The ECO and the leakage
   recovery keep at least 5 ps of hold inside the block at every corner
-  for this (trial-12: +18.7, +17.3 and +8.0 ps at SS, TT and FF).
+  for this (trial-13: +13.8, +13.4 and +7.8 ps at SS, TT and FF).

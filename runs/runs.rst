@@ -139,9 +139,23 @@ after detailed routing. The area is the die.
      - 0
      - 0
      - 284.6 x 179.6
+   * - trial-13, release 1.2
+     - ``6b47207`` from a fresh clone, with the trim of ``34b92e9``;
+       release run on ``8bac256``
+     - sign-off, ``SIGNOFF PASS`` with ``--release``
+     - +6.2
+     - 0
+     - +7.8 (FF), +13.8 (SS)
+     - 0
+     - 0
+     - 284.6 x 179.6
 
 Records
 -------
+
+* Release 1.2 build: the parameter load mended in the RTL, the bench's
+  ``load`` run, the ``aclk`` delay trim on the routed block, sign-off and
+  release run (trial-13): ``trial13.rst``.
 
 * Release 1.1 build: scan chains stitched by clock gate, the HB delay cells
   for hold repair, slew and hold targets after routing, the global route's
