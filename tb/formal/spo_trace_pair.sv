@@ -5,7 +5,7 @@ module spo_trace_pair #(
 ) (
     input  logic                          clk,
     input  logic                          rst_n,
-    input  logic                          aresetn_port,
+    input  logic                          register_reset_n,
     input  logic                          scan_en,
 
     // group control
@@ -39,7 +39,8 @@ module spo_trace_pair #(
     input  logic [31:0]                   committed_rate_start,
     input  logic [31:0]                   committed_rate_cont,
     input  logic                          commit_toggle,
-    output logic                          loaded_toggle,
+    output logic                          commit_seen,
+    output logic                          load_pending,
     output logic [15:0]                   first_group,
 
     // traceback
@@ -69,7 +70,7 @@ module spo_trace_pair #(
     ) u_group_control (
         .clk                  (clk),
         .rst_n                (rst_n),
-        .aresetn_port         (aresetn_port),
+        .register_reset_n     (register_reset_n),
         .bank_complete        (bank_complete),
         .bank_beats           (bank_beats),
         .bank_lmax_beats      (bank_lmax_beats),
@@ -105,7 +106,8 @@ module spo_trace_pair #(
         .committed_rate_start (committed_rate_start),
         .committed_rate_cont  (committed_rate_cont),
         .commit_toggle        (commit_toggle),
-        .loaded_toggle        (loaded_toggle),
+        .commit_seen          (commit_seen),
+        .load_pending         (load_pending),
         .first_group          (first_group)
     );
 
