@@ -274,12 +274,12 @@ Registers
      - ``CU_COUNT``
      - RO
      - 0
-     - CUs whose last beat has been taken
+     - CUs whose last decision beat has been taken
    * - 0x034
      - ``GROUP_COUNT``
      - RO
      - 0
-     - groups whose last beat has been taken
+     - groups whose last decision beat has been taken
    * - 0x038
      - ``IN_STALLS``
      - RO
@@ -303,18 +303,19 @@ ended, and ``first_group`` then gives the number of the first group that
 uses that set. A commit made before the load of an earlier one has begun
 replaces it, and only the set committed last is loaded, once. A commit made
 during a load leaves that load as it is, and its own load follows. With the
-engines idle, a read of ``STATUS`` whose address is taken at the 7th
-``aclk`` edge after the ``COMMIT`` write, or later, returns ``pending`` 0. A
-load waits while the engines latch their copies at a group's start and
-while another load runs, so ``pending`` clears at the latest for a read
-taken at the 23rd ``aclk`` edge after the write (the 20th with six
+engines idle and no load running when the ``COMMIT`` is written, a read of
+``STATUS`` whose address is taken at the 7th ``aclk`` edge after the write,
+or later, returns ``pending`` 0, and from the 11th edge if a load is
+running. A load waits while the engines latch their copies at a group's
+start and while another load runs, so ``pending`` clears at the latest for
+a read taken at the 23rd ``aclk`` edge after the write (the 20th with six
 engines), if no further commit follows.
 
 While ``rst_n`` is asserted, and until the load that follows it has ended,
 ``pending`` reads 1. ``STATUS`` then reads the reset value of the table.
 ``aresetn`` does not clear ``STATUS``. After ``aresetn`` alone, ``pending``
-is 1 until the core has loaded the defaults, and ``first_group`` then gives
-the first group that uses them.
+is 1 until the load that follows the reset has ended, and ``first_group``
+then gives the first group that starts after it.
 
 The counters count on ``clk``, wrap at 2^32 and are cleared by ``rst_n``.
 The register block refreshes an ``aclk`` copy of each counter in every
@@ -350,8 +351,10 @@ Where requests meet
        follows once ``aresetn`` has ended, and ``pending`` stays 1 until it
        ends
    * - ``aresetn`` while a commit waits for its load
-     - the committed set returns to the defaults, the core loads the
-       defaults once, and ``pending`` stays 1 until that load ends
+     - a load that begins before the register block has returned the
+       committed set to the defaults still takes the waiting set, and
+       groups that start before the next load use it. The core then loads
+       the defaults, and ``pending`` stays 1 until that load ends
    * - ``rst_n`` during a candidate beat
      - no beat is taken in any cycle in which ``rst_n`` is 0, and the
        partly received group is discarded
@@ -364,8 +367,9 @@ Where requests meet
        to its reset values
    * - ``aresetn`` alone, groups running
      - the core keeps running, the groups started keep their sets, and the
-       core loads the defaults at its next load, from which
-       ``STATUS.first_group`` gives the first group that uses them
+       core loads the defaults at the first load that begins after the
+       register block's reset has ended, and ``STATUS.first_group`` then
+       gives the first group that starts after that load
    * - ``rst_n`` alone, AXI traffic
      - the register block keeps its registers and transfers, the counters
        read 0 after the reset, and ``STATUS`` reads 0 once the core has
