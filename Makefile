@@ -37,7 +37,8 @@ INPUTS_check = $(BUILD)/place.odb scripts/check_floorplan.tcl $(COMMON) $(FUNC_S
 
 .PHONY: all $(STAGES) check early signoff ci ci-sources models-test clean FORCE
 .DELETE_ON_ERROR:
-.SECONDARY:
+# No .SECONDARY without names: it makes every target intermediate, and GNU
+# make 4.4 then rebuilds the whole chain from synthesis once a stage is added.
 
 all: check
 
